@@ -14,8 +14,14 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/
 PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
 PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_scan.odb
+CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_place.odb
+CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_0_tree.odb
+GROUTE_INPUTS := flow/groute.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_1_cts.odb
+DROUTE_INPUTS := flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_1_groute.odb
+FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_2_route.odb
+GDS_INPUTS := $(FLOW_DIR)/6_final.def
 
-.PHONY: synth floorplan pdn scan place check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place cts groute droute final gds check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -23,6 +29,11 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 scan: $(FLOW_DIR)/4_scan.odb
 place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_1_cts.odb
+groute: $(FLOW_DIR)/7_1_groute.odb
+droute: $(FLOW_DIR)/7_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # Stamp a stage with the hash of its inputs' content, of some settings' values and of the tools' versions
 # The stamp is rewritten only when the hash changes, so a new date alone redoes nothing.
@@ -56,6 +67,18 @@ $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/3_pdn.odb FORCE
 	$(call content_stamp,$(SCAN_INPUTS))
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/5_place.odb FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+$(FLOW_DIR)/cts_repair.stamp: $(FLOW_DIR)/6_0_tree.odb FORCE
+	$(call content_stamp,$(CTS_REPAIR_INPUTS))
+$(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/6_1_cts.odb FORCE
+	$(call content_stamp,$(GROUTE_INPUTS))
+$(FLOW_DIR)/droute.stamp: $(FLOW_DIR)/7_1_groute.odb FORCE
+	$(call content_stamp,$(DROUTE_INPUTS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/7_2_route.odb FORCE
+	$(call content_stamp,$(FINAL_INPUTS))
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(GDS_INPUTS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
@@ -77,5 +100,49 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp
 	@grep "^Scan:" $(FLOW_LOGS)/place.log
 	@grep -E "repair|worst slack|tns" $(FLOW_DIR)/reports/place_timing.txt
 
-check-floorplan: $(FLOW_DIR)/5_place.odb
-	openroad -python scripts/check_floorplan.py $(FLOW_DIR)/5_place.odb
+$(FLOW_DIR)/6_0_tree.odb: $(FLOW_DIR)/cts.stamp
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	@grep -E "CTS-00(10|11)" $(FLOW_LOGS)/cts.log
+
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/cts_repair.stamp
+	$(call run_stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+	@grep -E "repair|worst slack|tns" $(FLOW_DIR)/reports/cts_timing.txt
+
+$(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.stamp
+	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
+	@grep -E "repair|worst slack|tns" $(FLOW_DIR)/reports/groute_timing.txt
+
+$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/droute.stamp
+	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
+	@grep -E "Total number of violations" $(FLOW_LOGS)/droute.log | tail -1
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+	@grep -E "worst slack|tns" $(FLOW_DIR)/reports/final_timing.txt
+
+# Files written beside a stage's database
+$(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
+	@test -f $@
+$(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+	@test -f $@
+
+# Stream the layout with the cells' drawn views
+# KLayout finds the LEFs relative to the DEF's folder. The memories have no drawn view in the platform,
+# so their cells stay empty in the GDS.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_OBJECTS := $(FLOW_DIR)/objects
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/gds.stamp
+	@mkdir -p $(GDS_OBJECTS)
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_OBJECTS)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(GDS_OBJECTS)/klayout.lyt --reference-dir $(FLOW_DIR) --lef-files $(GDS_OBJECTS)/klayout_tech.lef \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lugano_cal \
+	  -rd in_def=$(FLOW_DIR)/6_final.def -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd tech_file=$(GDS_OBJECTS)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E "ERROR|WARNING" $(FLOW_LOGS)/gds.log | head
+
+check-floorplan: $(CHECK_ODB)
+	openroad -python scripts/check_floorplan.py $(CHECK_ODB)

@@ -1,0 +1,162 @@
+# Lugano-CAL clock tree
+
+set stage_input build/flow/5_place.odb
+source flow/load.tcl
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Give every clock gate the drive of a tree buffer
+# Each gate drives the root of a tree of up to 2,900 flip-flops, which ICGx1 in RVT slows by tens of picoseconds.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# Estimate clock wires on M5
+# The platform's default wire resistance is that of the lower layers; the trunks run on M5 and above.
+set_wire_rc -clock -layer M5
+
+# Build the trees, through every clock gate
+# The builder treats the gates and the memories alike as sinks with their own insertion delay, so
+# the memories are clocked at the gates' inputs, one gate and one leaf tree before the flip-flops.
+# SLVT buffers keep the insertion delay near its limit; leaf clusters stay small for the 60 ps clock-pin slew.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 10
+set clock_cluster_diameter 20
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels \
+  -repair_clock_nets
+
+# Move each leaf buffer that lies far from its registers to their center
+# The free-running branch spans the die, and the builder left some of its leaf buffers over 100 um from
+# their registers, which gave 190 ps of clock-pin slew at the slow corner. A dummy load that the builder
+# put beside such a buffer moves with it.
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $output eq "NULL" || ![string match clkbuf* [[$output getInst] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set companions [list [$output getInst]]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [$inst getName]]} {
+      lappend companions $inst
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  lassign [[$output getInst] getLocation] driver_x driver_y
+  set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {abs($center_x - $driver_x) + abs($center_y - $driver_y) > 30 * $dbu} {
+    foreach inst $companions {
+      $inst setLocation $center_x $center_y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+}
+puts "Clock: $moved leaf buffers moved to their registers"
+
+# Skip the delay buffers ahead of a register's branch
+# Climb from the register's clock pin to the first delay buffer, connect the pin below it to the
+# net ahead of the delay chain, and remove the buffers left without a load.
+proc skip_delay_buffers {register} {
+  set term [[[ord::get_db_block] findInst $register] findITerm CLK]
+  while {1} {
+    set output [[$term getNet] getFirstOutput]
+    if {$output eq "NULL"} {
+      error "no delay buffer ahead of $register"
+    }
+    set driver [$output getInst]
+    if {[string match delaybuf* [$driver getName]]} {
+      break
+    }
+    set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  set bypassed {}
+  set net [$term getNet]
+  while {[set output [$net getFirstOutput]] ne "NULL" && [string match delaybuf* [[$output getInst] getName]]} {
+    set driver [$output getInst]
+    lappend bypassed $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  $term disconnect
+  $term connect $net
+  foreach buffer $bypassed {
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} {
+      break
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts "Clock: $register ahead of [llength $bypassed] delay buffers"
+}
+
+# Clock the transmit branch and the receive capture registers early
+# The builder delays both to match the larger branches. The forwarded clock needs the transmit branch
+# about 60 ps early, and the receive window wants the capture registers on a short local tree.
+skip_delay_buffers {tx_clk$_DFF_P_}
+skip_delay_buffers {u_link_rx.rise_data\[0\]$_DFF_P_}
+
+# Drive each macro's clock pin from a buffer beside it
+# The builder shares one buffer among up to four macros, and the long wires to their pins gave a
+# clock-pin slew of 128 ps at the slow corner.
+set buffer_gap [expr {2 * [$block getDbUnitsPerMicron]}]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - $buffer_gap}]
+    } else {
+      set x [expr {[$box xMax] + $buffer_gap}]
+    }
+    set name [$inst getName]_[[$term getMTerm] getName]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL \
+      -load_pins [list [$inst getName]/[[$term getMTerm] getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    incr buffered
+  }
+}
+puts "Clock: $buffered macro clock pins buffered"
+
+global_connect
+detailed_placement
+
+write_db $build_dir/6_0_tree.odb

@@ -1,0 +1,36 @@
+# Lugano-CAL final database
+
+set ::clock_tree_built 1
+set stage_input build/flow/7_2_route.odb
+source flow/load.tcl
+
+# Fill the empty sites, decap first
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+check_supplies
+
+# Write the final database, netlist and layout for streaming
+write_db $build_dir/6_final.odb
+write_verilog $build_dir/6_final.v
+write_def $build_dir/6_final.def
+
+# Extract the wires and report timing, one corner a session being sign-off's business
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+set report $build_dir/reports/final_timing.txt
+set channel [open $report w]
+puts $channel "Final, extracted"
+close $channel
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_design_area
