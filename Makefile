@@ -4,10 +4,11 @@ SHELL := /bin/bash
 CONFIG := signoff/lugano_cal.toml
 SIGNOFF := signoff run $(CONFIG) -j 8
 PYTHON := python3
+CHECK_ODB := build/flow/5_place.odb
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants coverage early cases unit signoff-fast
+.PHONY: ci signoff signoff-run bench mutants coverage early cases unit
 
 # Continuous integration: function, reset simulation, flow through placement, early sign-off, floorplan and cell checks
 ci:
@@ -17,6 +18,19 @@ ci:
 	$(SIGNOFF) --early $(FLOW_DIR)/5_place.odb --out build/signoff/ci_early
 	$(MAKE) check-floorplan
 	$(MAKE) cell-share
+
+# Sign-off: the flow from the committed files to GDS, the whole signoff run and the project's own checks
+# The block is one flat level, so this run is the run at every level. The checks run three at a time and
+# each runs even when another fails; the target fails if any of them did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+FINAL_ODB := $(FLOW_DIR)/6_final.odb
+OWN_CHECKS := check-floorplan cell-share reset-sim clock-report gating-depth power-ratio scan-flush rx-latency
+signoff: $(FLOW_DIR)/6_final.gds
+	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target signoff-run $(OWN_CHECKS) \
+	  CHECK_ODB=$(FINAL_ODB)
+
+signoff-run:
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full
 
 bench:
 	$(SIGNOFF) --only design,bench --out build/signoff/bench
@@ -47,6 +61,36 @@ unit:
 reset-sim:
 	$(PYTHON) scripts/reset_simulation.py
 
-# Threshold voltage shares and utilization of the placed design
-cell-share: $(FLOW_DIR)/5_place.odb
-	openroad -python scripts/cell_share.py $(FLOW_DIR)/5_place.odb
+# Threshold voltage shares and utilization of the database CHECK_ODB
+cell-share: $(CHECK_ODB)
+	openroad -python scripts/cell_share.py $(CHECK_ODB)
+
+.PHONY: rx-latency
+
+# Receive latency from the pins to the channelizer over rx_clk phases
+rx-latency:
+	$(PYTHON) tests/latency/run.py
+
+.PHONY: clock-report scan-flush
+
+# Clock insertion, skew, lane skew and clock-pin slew at both corners and in both modes
+# The kit has one set of extraction rules, so both corners read the one extracted SPEF.
+CLOCK_SPEF = $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),--slow-spef $(FLOW_DIR)/6_final.spef --fast-spef $(FLOW_DIR)/6_final.spef)
+clock-report: $(CHECK_ODB)
+	$(PYTHON) scripts/clock_report.py $(CHECK_ODB) $(CLOCK_SPEF) --json build/clock_report/clock_report.json
+
+# Scan flush simulation of the layout netlist through every chain
+SCAN_NETLIST = $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/5_place.v)
+scan-flush: $(SCAN_NETLIST) $(FLOW_DIR)/scan_chains.json
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.json --build build/scan_flush/$(basename $(notdir $(SCAN_NETLIST)))
+
+.PHONY: gating-depth power-ratio
+
+# Share of clk_core flip-flops behind a clock gate in the first two levels of the tree
+gating-depth: $(CHECK_ODB)
+	openroad -python scripts/gating_depth.py $(CHECK_ODB)
+
+# Idle over full-load standard-cell power from the workload's activity on the layout netlist
+POWER_INPUTS = $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),--netlist $(FLOW_DIR)/6_final.v --spef $(FLOW_DIR)/6_final.spef,--netlist $(FLOW_DIR)/5_place.v)
+power-ratio: $(CHECK_ODB)
+	$(PYTHON) scripts/power_ratio.py $(POWER_INPUTS) --database $(CHECK_ODB) --mode func
