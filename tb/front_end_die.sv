@@ -26,6 +26,7 @@ module front_end_die (
   int  lose_cycles = 0;
   int  extra_cycles = 0;
   real stretch_ns = 0.0;
+  int  jitter_ps = 0;
 
   // Pilot stream state
   int      streams = 0;
@@ -252,6 +253,7 @@ module front_end_die (
   initial begin
     real quarter;
     real stretch;
+    real shift;
     bit  lost;
     rx_clk = 0;
     rx_data = 0;
@@ -259,6 +261,7 @@ module front_end_die (
     origin = 17;
     wait (period_ns > 0.0);
     quarter = period_ns / 4.0;
+    shift = 0.0;
     prepare_word($realtime + rx_phase * period_ns);
     rx_data = word_i;
     rx_frame = word_a;
@@ -273,7 +276,7 @@ module front_end_die (
         rx_clk = 1;
         rising_time = $realtime;
       end
-      #(quarter);
+      #(quarter - shift);
       rx_data = word_q;
       rx_frame = word_b;
       #(quarter);
@@ -297,11 +300,14 @@ module front_end_die (
         #(quarter / 2.0);
       end
 
+      // Move the next rising edge by up to the jitter either way, in whole picoseconds so that the two delays
+      // around the edge round to the same sum and the phase cannot drift; the data stays on its grid
       word_index++;
       prepare_word($realtime + quarter);
       rx_data = word_i;
       rx_frame = word_a;
-      #(quarter);
+      shift = (jitter_ps > 0) ? real'(int'($urandom_range(2 * jitter_ps)) - jitter_ps) / 1000.0 : 0.0;
+      #(quarter + shift);
     end
   end
 

@@ -1244,6 +1244,33 @@ module lugano_cal_tb;
     expect_sticky(status, (32'h1 << DONE) | case_status, "pointer slip during the solve");
     check_table();
     runs_completed++;
+
+    // Jitter on rx_clk edges that sit on the synchronizer's sampling edge moves the pointer distance by one entry
+    // either way, which the link must ride through. Each run acquires on steady edges 10 ps after clk_core and the
+    // jitter starts with the pilot. A lost rx_clk cycle between the two runs shifts the write pointer by one entry
+    // against the core's count, so the two acquisitions start from write pointer values of either parity.
+    note("rx_clk jitter of 20 ps at the synchronizer's sampling edge");
+    u_die.stretch_ns = 0.010 - rx_offset_ns() + ((rx_offset_ns() >= 0.010) ? period_ns : 0.0);
+    #(10.0 * period_ns);
+    wait_status_bit(LINK_LOCKED, 1, 2000.0);
+    note($sformatf("rx_clk rises %0.3f ns after clk_core", rx_offset_ns()));
+    for (int i = 0; i < 2; i++) begin
+      if (i == 1) begin
+        u_die.lose_cycles = 1;
+        #(50.0);
+      end
+      load_case(i ? "quick_b" : "quick_a");
+      program_case();
+      clear_status();
+      fork
+        begin
+          wait (u_die.streaming);
+          u_die.jitter_ps = 20;
+        end
+      join_none
+      partial_run(40 + 7 * i, CHECKED_BINS, 0);
+      u_die.jitter_ps = 0;
+    end
   endtask
 
   task automatic test_abort();
