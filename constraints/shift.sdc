@@ -85,6 +85,14 @@ set_input_delay {*}$register_outside -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$register_outside -max 4000 [get_ports {scan_out[9]}]
 set_output_delay {*}$register_outside -min 0 [get_ports {scan_out[9]}]
 
+# Asynchronous reset pins
+# In shift every flip-flop with a data path takes its scan input, so a reset pin reaches only the synchronizers'
+# asynchronous pins, and the tester changes a reset only with the clocks stopped: bound the wire within one
+# shift period and drop the removal check.
+set resets [get_ports {core_rst_n rx_rst_n reg_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
 # Receive FIFO crossing
 # The write pointer crosses in Gray code through two flip-flops and the storage is read only behind it, so bound skew to one core period and drop hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks clk_core]
