@@ -4,10 +4,12 @@ set ::clock_tree_built 1
 set stage_input build/flow/7_2_route.odb
 source flow/load.tcl
 
-# Fill the empty sites, decap first
+# Fill the empty sites, decap first, in every flavor so that each gap takes its neighbors' implant
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_L
+foreach flavor $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_cells
 check_placement
