@@ -89,7 +89,8 @@ def check_outline(block, settings, dbu):
           f"outline {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um")
     core = block.getCoreArea()
     core_area = area((core.xMin(), core.yMin(), core.xMax(), core.yMax()), dbu)
-    used = sum(area(corners(inst), dbu) for inst in block.getInsts())
+    # Count cells, taps and macros; fill and decap cells (class CORE SPACER) of a final database are not logic
+    used = sum(area(corners(inst), dbu) for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER")
     utilization = 100 * used / core_area
     target = 100 * float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
