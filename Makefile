@@ -94,3 +94,10 @@ gating-depth: $(CHECK_ODB)
 POWER_INPUTS = $(if $(filter $(FINAL_ODB),$(CHECK_ODB)),--netlist $(FLOW_DIR)/6_final.v --spef $(FLOW_DIR)/6_final.spef,--netlist $(FLOW_DIR)/5_place.v)
 power-ratio: $(CHECK_ODB)
 	$(PYTHON) scripts/power_ratio.py $(POWER_INPUTS) --database $(CHECK_ODB) --mode func
+
+.PHONY: pictures
+
+# Pictures of the final layout: cells by unit from the database, and every layer from the GDS
+pictures: $(FLOW_DIR)/6_final.gds
+	openroad -python scripts/layout_picture.py $(FLOW_DIR)/6_final.odb runs/route.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_DIR)/6_final.gds runs/route_gds.png
