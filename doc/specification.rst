@@ -817,11 +817,22 @@ drives the register port. Its runs are:
    * - taps
      - Tap reads in every cycle during the solve and none at all, both checking the table
    * - slip
-     - A pointer slip and a one-word slip during the measurement, and a slip outside a run
+     - A pointer slip and a one-word slip during the measurement, a slip outside a run, and two partial runs with
+       ``rx_clk`` 10 ps after ``clk_core``, 20 ps of edge jitter and one lost ``rx_clk`` cycle between them, in
+       which the link must keep its lock at both acquisition distances
    * - abort
      - ABORT during the measurement and the solve, START with ABORT in one write, and ABORT when idle
 
 The project's own scripts cover the rest. A four-state simulation (Icarus) checks that no control output is unknown
-after reset, a scan shift simulation passes through every chain, the clock script reports skew, insertion and the
-``tx_clk`` arrival at every corner, and further scripts report the gated flip-flop share, the idle and full-load
-power ratio and the placed cell count.
+after reset, a scan shift simulation of the layout netlist passes a pattern through every chain, a simulation over
+16 ``rx_clk`` phases and with edge jitter measures the receive latency from the pins to the channelizer, the clock
+script reports skew, insertion, the ``tx_clk`` arrival, lane skew and clock-pin slew at every corner and mode, and
+further scripts report the gated flip-flop share, the idle and full-load power ratio, the SLVT share and the
+utilization.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a7a36fa``, the last change to ``rtl/``, which the first full pass through layout and
+sign-off was run on. From then on an RTL change needs a reason from a report, a review or a failing test, recorded
+in ``runs/`` or in the design review.

@@ -2,8 +2,10 @@ Lugano-CAL runs
 ===============
 
 Each row is one run of the flow on the committed RTL of its day. Slack is at SS 0.63 V 100 C with 30 ps setup and
-8 ps hold uncertainty and 5% derates, read from the placed database with ideal clocks and placement parasitics, so
-hold figures are before any hold repair. Overflow and DRC need global and detailed routing, which no run has reached.
+8 ps hold uncertainty and 5% derates. The place rows read the placed database with ideal clocks and placement
+parasitics, so their hold figures are before any hold repair. The route-1 row reads the flow's own report after
+repair on the global routes, with both corners in one session, and gives the clk_core register paths; its
+transmit lanes read -93 ps there, an artifact of that session (clock tree record).
 
 .. list-table::
    :header-rows: 1
@@ -57,5 +59,16 @@ hold figures are before any hold repair. Overflow and DRC need global and detail
      - not routed
      - not routed
      - 288.20 x 170.91 um, 51.9%, 54,076 cells
+   * - route-1
+     - detailed route
+     - +4.1 (clk_core, global route)
+     - -489 (transmit lanes only)
+     - met with 10 ps margin
+     - 0
+     - 17,508 markers after the first iteration, none after the seventeenth
+     - 288.20 x 170.91 um, 52%, 56,824 cells
 
-Records: first synthesis and sizing, placement with scan enable free, placement at one pipeline.
+Records: first synthesis and sizing, placement with scan enable free, placement at one pipeline
+(``placement.rst``); the three clock trees (``clock_tree.rst``); global and detailed routing of route-1
+(``route.rst``); the sign-off checks of route-1 (``signoff_route1.rst``); the mutant check (``mutants.rst``); each own
+check on a bad input (``checks.rst``).
