@@ -28,7 +28,8 @@ Verdicts
             fail port_skew/func/SS/clk_core: 0.07189 ns (at most 0.05), tx_data[4]$_DFF_P_/CLK at 0.2155, mean 0.2874; 6 of 75 port registers over
             fail port_skew/func/TT/clk_core: 0.054653 ns (at most 0.05), tx_data[4]$_DFF_P_/CLK at 0.1669, mean 0.2215; 6 of 75 port registers over
 
-antenna, placement, structure, grid, crossings, parasitics, corners and equiv failed only on their stale pending
+antenna, placement, structure, grid, crossings, parasitics, corners, equiv, routing (1,159 s) and macros failed only
+on their stale pending
 rows (``nothing fails under the pending row ...: remove the row``) and passed every item of their own. antenna
 notes that the kit has no antenna rules; corners notes that one set of RC rules serves the slow and the fast corner.
 

@@ -34,7 +34,7 @@ in `runs/`. Figures marked "route-1 tree" were measured on its clock tree databa
 | Placed cells | about 50,000 | 54,076 placed (plus 8,180 tap cells), 53,393 synthesized | place-5 |
 | SLVT share | at most 35% of cells | 16.9% of 56,824 cells (LVT 15.2%, RVT 67.9%) | route-1, `make cell-share` |
 | Outline and utilization | macro height plus halo, 52% | die 288.20 x 170.91 um, core 288.20 x 170.37 um, 52.6% (cells 7,950 um2, taps 239 um2, macros 17,637 um2) | route-1, `make cell-share` |
-| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 17 iterations; some supply metal on M7, see below | route-1 |
+| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 17 iterations, `routing` passes; some supply metal on M7, see below | route-1 |
 | `clk_core` insertion | 350 ps | **386.4 ps** at SS (243.8 at FF), late with derate | route-1, `make clock-report` |
 | `clk_core` skew | 80 ps | **154.7 ps** at SS, **92.2 ps** at FF, the transmit branch included | route-1, `make clock-report` |
 | `tx_clk` pin arrival | 420 ps | 363.1 ps at SS, transmit flip-flops at 231.8 ps | route-1, `make clock-report` |
@@ -55,8 +55,8 @@ above the planned 50,000 before placement buffering, so one pipeline comes neare
 What is closed: the RTL of every unit, its reference model and unit tests, the top-level bench (ten runs, all
 passing), coverage, the mutant check, the four-state reset simulation, the receive latency over `rx_clk` phases,
 the constraints of both modes, and the flow to GDS. On the final database of route-1, `signoff run --only` passed
-lock, size, equiv, structure, crossings, placement, grid, antenna (the kit has no antenna rules), parasitics,
-corners, sdc, constrained and exceptions, and the own scripts passed utilization, SLVT share, lane and pin skew,
+lock, size, equiv, structure, crossings, placement, macros, grid, routing, antenna (the kit has no antenna rules),
+parasitics, corners, sdc, constrained and exceptions, and the own scripts passed utilization, SLVT share, lane and pin skew,
 the `tx_clk` arrival, clock-pin slew, gating depth, idle power, the scan flush of the final netlist, the receive
 latency and the reset simulation.
 
@@ -64,8 +64,7 @@ What fails: hold at FF by 2.7 ps on two scan-input paths and by 3.0 ps on five `
 `scan_en`, held by case analysis in the functional SDC, was left unbuffered by the flow and reaches 7,152 pins with
 a 100 ns slew (electrical); the transmit flip-flops are clocked 72 ps before the mean of the port registers at SS,
 over the 50 ps that `clocks` allows; and clk_core insertion (386.4 ps against 350) and skew (154.7 ps against 80).
-Not yet judged on route-1: routing and macros (running when this was written), gatesim, rtl, power, ir, drc and
-lvs, and `runs/signoff.csv`.
+Not yet judged on route-1: gatesim, rtl, power, ir, drc and lvs, and `runs/signoff.csv`.
 
 Known weaknesses: the mutant check passes with two survivors, the saturation at exponent 7, which no input at the
 pins reaches, and a spurious bank read after reset, which was shown equivalent at the slice's outputs
