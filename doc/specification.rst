@@ -719,9 +719,10 @@ row and track grid.
 Each link's clock pin sits in the middle of its group so that the lane wires are short and alike. The edges carry
 22 (west), 130 (east) and 24 (south) pins. The pin order of both links is a hand-off deliverable.
 
-The power grid has M1 and M2 rails and M8 and M9 straps, with vias stacked through the lower layers at the strap
-crossings and a macro grid that joins the macros' M4 pins. The supply pins are the M9 straps, and signals use M2 to
-M7. Static drop must stay within 3% of the supply on each rail, with 6 mW for each 2048x39 macro and 2 mW for each
+The power grid has M1 and M2 rails, thin M7 straps every 7.2 um a net with vias stacked down to the rails, and an
+M8 and M9 mesh every 5.4 um (M8) and 10.8 um (M9) a net. Macro grids join the macros' M4 pins to the M7 straps; the
+64x64 register files, 8.36 um wide, get M7 straps of their own every 2.4 um a net. The supply pins are the M9 straps,
+and signals use M2 to M7. Static drop must stay within 3% of the supply on each rail, with 6 mW for each 2048x39 macro and 2 mW for each
 64x64 macro added to the cells' power.
 
 Scan

@@ -83,10 +83,11 @@ foreach net [$block getNets] {
 }
 puts "Clock: $moved leaf buffers moved to their registers"
 
-# Skip the delay buffers ahead of a register's branch
-# Climb from the register's clock pin to the first delay buffer, connect the pin below it to the
-# net ahead of the delay chain, and remove the buffers left without a load.
-proc skip_delay_buffers {register} {
+# Skip delay buffers ahead of a register's branch
+# Climb from the register's clock pin to the first delay buffer, connect the pin below it to the net
+# ahead of the nearest count buffers of the delay chain (all of them when count is 0), and remove the
+# buffers left without a load.
+proc skip_delay_buffers {register {count 0}} {
   set term [[[ord::get_db_block] findInst $register] findITerm CLK]
   while {1} {
     set output [[$term getNet] getFirstOutput]
@@ -101,7 +102,8 @@ proc skip_delay_buffers {register} {
   }
   set bypassed {}
   set net [$term getNet]
-  while {[set output [$net getFirstOutput]] ne "NULL" && [string match delaybuf* [[$output getInst] getName]]} {
+  while {($count == 0 || [llength $bypassed] < $count)
+         && [set output [$net getFirstOutput]] ne "NULL" && [string match delaybuf* [[$output getInst] getName]]} {
     set driver [$output getInst]
     lappend bypassed $driver
     set net [[$driver findITerm A] getNet]
@@ -121,9 +123,20 @@ proc skip_delay_buffers {register} {
 
 # Clock the transmit branch and the receive capture registers early
 # The builder delays both to match the larger branches. The forwarded clock needs the transmit branch
-# about 60 ps early, and the receive window wants the capture registers on a short local tree.
-skip_delay_buffers {tx_clk$_DFF_P_}
+# early, so that the tx_clk pin stays within 420 ps, and the receive window wants the capture registers
+# on a short local tree. Skipping all five of the transmit branch's delay buffers (route-1) put its
+# registers 72 ps before the port registers' mean at SS, over the 50 ps of port skew, and missed output
+# hold on tx_data in shift by 3 ps; skipping two of them, about 30 ps at SS, keeps three, about 45 ps
+# later, which leaves the tx_clk pin near 410 ps.
+skip_delay_buffers {tx_clk$_DFF_P_} 2
 skip_delay_buffers {u_link_rx.rise_data\[0\]$_DFF_P_}
+
+# Take the core reset synchronizer off part of its delay chain
+# Its two flip-flops are the only registers on clk_core with no gate ahead of them, and the builder gave
+# their branch a chain of 21 delay buffers from the port, which clocked them at 386 ps at SS in route-1,
+# 44 ps after the latest macro and over the 350 ps of insertion. Five buffers fewer, about 15 ps each
+# at SS, put them near the registers' median of 310 ps.
+skip_delay_buffers {u_core_reset_sync.stage1$_DFF_PN0_} 5
 
 # Drive each macro's clock pin from a buffer beside it
 # The builder shares one buffer among up to four macros, and the long wires to their pins gave a

@@ -1,7 +1,7 @@
 # Lugano-CAL final database
 
 set ::clock_tree_built 1
-set stage_input build/flow/7_2_route.odb
+set stage_input build/flow/7_3_eco.odb
 source flow/load.tcl
 
 # Fill the empty sites, decap first, in every flavor so that each gap takes its neighbors' implant
@@ -21,9 +21,11 @@ write_db $build_dir/6_final.odb
 write_verilog $build_dir/6_final.v
 write_def $build_dir/6_final.def
 
-# Extract the wires and report timing, one corner a session being sign-off's business
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# Extract the wires in a session of its own, and report timing; one corner a session is sign-off's business
+set ::env(EXTRACT_DB) $build_dir/6_final.odb
+set ::env(EXTRACT_SPEF) $build_dir/6_final.spef
+exec openroad -no_init -no_splash -exit -threads $threads flow/extract.tcl >@ stdout 2>@ stderr
+read_spef $build_dir/6_final.spef
 set report $build_dir/reports/final_timing.txt
 set channel [open $report w]
 puts $channel "Final, extracted"

@@ -18,10 +18,11 @@ CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_place.odb
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_0_tree.odb
 GROUTE_INPUTS := flow/groute.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_1_cts.odb
 DROUTE_INPUTS := flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_1_groute.odb
-FINAL_INPUTS := flow/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_2_route.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_pass.tcl flow/extract.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_2_route.odb
+FINAL_INPUTS := flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_3_eco.odb
 GDS_INPUTS := $(FLOW_DIR)/6_final.def
 
-.PHONY: synth floorplan pdn scan place cts groute droute final gds check-floorplan FORCE
+.PHONY: synth floorplan pdn scan place cts groute droute eco final gds check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -32,6 +33,7 @@ place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_1_cts.odb
 groute: $(FLOW_DIR)/7_1_groute.odb
 droute: $(FLOW_DIR)/7_2_route.odb
+eco: $(FLOW_DIR)/7_3_eco.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -75,7 +77,9 @@ $(FLOW_DIR)/groute.stamp: $(FLOW_DIR)/6_1_cts.odb FORCE
 	$(call content_stamp,$(GROUTE_INPUTS))
 $(FLOW_DIR)/droute.stamp: $(FLOW_DIR)/7_1_groute.odb FORCE
 	$(call content_stamp,$(DROUTE_INPUTS))
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/7_2_route.odb FORCE
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/7_2_route.odb FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/7_3_eco.odb FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/6_final.odb FORCE
 	$(call content_stamp,$(GDS_INPUTS))
@@ -115,6 +119,10 @@ $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.stamp
 $(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/droute.stamp
 	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
 	@grep -E "Total number of violations" $(FLOW_LOGS)/droute.log | tail -1
+
+$(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	@grep -E "^ECO (setup|hold): (round|[0-9]+ (cells|endpoints))" $(FLOW_LOGS)/eco.log
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)

@@ -3,13 +3,15 @@
 source flow/settings.tcl
 set_thread_count $threads
 
-# Read cell and macro timing at the slow and fast corners
-define_corners slow fast
-foreach lib [concat $libs(SS) $macro_libs] {
-  read_liberty -corner slow $lib
+# Read cell and macro timing at the slow and fast corners, or at those that a stage names in corners
+if {![info exists corners]} {
+  set corners {slow fast}
 }
-foreach lib [concat $libs(FF) $macro_libs] {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $libs([dict get {slow SS fast FF} $corner]) $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Read the netlist or the previous stage's database

@@ -24,10 +24,17 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $top_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 
-# Macro grid: each macro's M4 pins stacked up to the M7 straps over it
-define_pdn_grid -name memories -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+# Macro grids: each macro's M4 pins stacked up to the M7 straps over it
+set macro_halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+define_pdn_grid -name memories -macro -cells $wide_macros -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch $stack_cut_pitch
+
+# The narrow register files get M7 straps of their own between the core's, three a net in place of one
+define_pdn_grid -name register_files -macro -cells $narrow_macros -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid register_files -layer M7 -width $m7_width -spacing [expr {$macro_m7_pitch / 2 - $m7_width}] \
+  -pitch $macro_m7_pitch -offset $m7_offset
+add_pdn_connect -grid register_files -layers {M4 M7} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid register_files -layers {M7 M8} -cut_pitch $top_cut_pitch
 
 pdngen -dont_add_pins
 

@@ -61,6 +61,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Build the scan enable's buffer tree
+# Case analysis holds scan_en and test_mode low in function, and port buffering and repair skip a net
+# held constant, which left scan_en driving its 7,152 scan enable pins with no buffer. Freed from the
+# case for a second repair, it gets a tree with a margin on slew and capacitance, since its slew is
+# checked in both modes; the case is set again for timing repair.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 30 -cap_margin 30
+set_case_analysis 0 $test_controls
+
 # Legalize
 detailed_placement
 

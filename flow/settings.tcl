@@ -11,6 +11,8 @@ set rtl_files [lsort [glob rtl/*.sv]]
 set vt_flavors {L R SL}
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_2048x39 fakeregfile_64x64}
+set wide_macros {fakeram7_2048x39}
+set narrow_macros {fakeregfile_64x64}
 foreach corner {SS FF TT} {
   set libs($corner) {}
   foreach flavor $vt_flavors {
@@ -134,11 +136,18 @@ set m7_width 0.288
 set m7_pitch 7.2
 set m7_offset 1.8
 set m8_width 0.800
-set m8_pitch 10.8
+set m8_pitch 5.4
 set m8_offset 2.7
 set m9_width 1.600
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 5.4
+
+# Static drop: route-1, with M8 every 10.8 um and M9 every 21.6 um a net and one M7 strap a net over each
+# 8.36 um register file, dropped 3.9% (VDD) and 4.1% (VSS) at the register files, against 3%, about half
+# of it in their 18 single-cut stacks and the rest along the M7 strap and the M8 to the nearest M9. M8
+# and M9 carry no signal, so they now run at half that pitch, and the register files get M7 straps of
+# their own every 2.4 um a net, which keeps every core strap on a strap of its own net.
+set macro_m7_pitch 2.4
 
 # Via arrays keep the cut pitch that V6 and V8 need, so no cut layer breaks its spacing rule
 set stack_cut_pitch {0.078 0.078}

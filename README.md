@@ -116,7 +116,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `groute`, `droute`, `final`, `gds` | one flow stage each, into `build/flow/`; a stage is redone when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place`, `cts`, `groute`, `droute`, `eco`, `final`, `gds` | one flow stage each, into `build/flow/`; a stage is redone when its inputs' content changes |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make unit` | the unit tests of every unit against the reference model |
 | `make cases` | regenerates `tests/cases/` from the reference model |
