@@ -25,7 +25,7 @@ report_worst_slack -min >> $report
 
 # Repair setup, then hold with a margin, and legalize
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
