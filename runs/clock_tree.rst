@@ -89,6 +89,27 @@ The same lane read about +100 ps both ways with one corner loaded. The flow ther
 cells and nets dont-touch during repair (``flow/transmit.tcl``), so that repair does not insert 180 ps of hold
 buffers on them, and the lanes are judged one corner at a time by sign-off and by ``scripts/clock_report.py``.
 
+Route-2 tree
+------------
+
+The sink list of route-1's final database showed that only the two flip-flops of the core reset synchronizer were
+later than 343 ps: the builder had put 21 delay buffers ahead of their branch, the only one on ``clk_core`` without
+a clock gate. Route-2 bypasses five of them, and two (not five) of the transmit branch's, which put the transmit
+flip-flops back within the port skew. ``make clock-report`` on the final database of route-2 read::
+
+    FIGURE clk_core_insertion slow func 343.5 350.0 PASS
+    FIGURE clk_core_skew slow func 79.2 80.0 PASS
+    FIGURE tx_clk_pin_arrival slow func 406.5 420.0 PASS
+    FIGURE transmit_flop_clock slow func 273.4 290.0 INFO
+    FIGURE tx_pin_skew slow func 31.1 40.0 PASS
+    FIGURE rx_lane_skew slow func 1.3 30.0 PASS
+    FIGURE clk_core_insertion fast func 221.4 350.0 PASS
+    FIGURE clk_core_skew fast func 47.8 80.0 PASS
+
+On its tree database with placement parasitics the same script read 384.2 ps of insertion and 449.6 ps at the
+``tx_clk`` pin: the estimate runs about 40 to 50 ps above the extracted figures, as in route-1 (406.5 and 414.0
+there against 386.4 and 363.1). The skew of 79.2 ps leaves under 1 ps to its limit.
+
 Tool faults met
 ---------------
 

@@ -62,6 +62,30 @@ Diagnosis and next steps
   ``tx_clk`` pin (363.1 ps now) within its 420 ps.
 - The hold misses of 2.7 and 3.0 ps are left for a scripted hold ECO on the routed database.
 
+The whole run
+-------------
+
+Later, ``signoff run signoff/lugano_cal.toml -j 8 --record`` ran whole on the same files (the final database, GDS
+and synthesized netlist of route-1, copied beside a checkout of commit ``8f443f2``) in 2,400 s. Every check that the
+``--only`` run had left out passed all its own items, and failed only on the pending row that still called it not
+yet judged::
+
+    FAIL  lvs          7 of 8 items passed, 484 s     (the pending row only; the GDS's metal and vias traced to the pins)
+    FAIL  power        5 of 6 items passed, 980 s     (the pending row only; 82.4 mW at TT with the macros' Liberty power)
+    FAIL  gatesim      20 of 21 items passed, 1664 s  (the pending row only)
+    FAIL  drc          3 of 4 items passed, 2284 s    (the pending row only; 105 of the die's 522 windows)
+    FAIL  rtl          6 of 7 items passed, 2400 s    (the pending row only)
+    OPEN  ir           0 of 2 items passed, 1598 s
+            fail drop/VDD: 3.9159 % (at most 3), 27.4 mV at u_estimate_a.u_macro (145.012, 85.2)
+            fail drop/VSS: 4.0989 % (at most 3), 28.7 mV at u_estimate_b.u_macro (169.636, 85.2)
+
+The static drop is a real miss: the three 64x64 register files (7.5 mW each in sign-off's power) drop 17 to 29 mV,
+every standard cell less than 7.4 mV. Each file's 18 M4 supply stripes met one M7 strap a net, through single-cut
+V5 and V6 stacks (about 23 ohm each, 1.3 ohm for the 18, so about 14 mV at 10.7 mA), and the rest was along the
+thin M7 strap (1.4 ohm/um) and the M8 strap to the nearest M9 strap. Route-2 halves the M8 and M9 pitches and gives
+the register files M7 straps every 2.4 um a net (about three times the stacks). The slow-corner setup slack of this
+run was 2.3 ps, on ``u_solver.phase[3]`` to ``u_solver.b_word[2][14]``.
+
 Own scripts in the same ``make signoff``
 ----------------------------------------
 

@@ -10,73 +10,75 @@ taps that the beamformer reads through the tap port. It is one flat ASAP7 block 
 
 ![Routed lugano_cal, cells coloured by unit](runs/route.png)
 
-The picture is the final database of run route-1 (channelizer red, solver blue, accumulator green, links orange,
+The picture is the final database of run route-2 (channelizer red, solver blue, accumulator green, links orange,
 pilot generator purple, sequencer and register port brown, tap port pink, macros dark grey, fill and decap light
 grey). `runs/route_gds.png` shows every layer of its GDS.
 
-The design is **not signed off**. The flow now runs in make stages from the committed files through the clock tree,
-global and detailed routing, fill and GDS (run route-1), and `make signoff` runs the whole `signoff run` and every
-own script on the result. On route-1 that whole run had not finished when this record was written (its DRC alone
-takes over an hour in 105 windows), so the verdicts below come from `signoff run --only` on the final database and
-from the own scripts run by `make signoff`; `signoff/pending` lists what fails and what is not yet judged.
-`lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
+The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on run route-2 ended `SIGNOFF PASS lugano_cal:
+28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own script in the same run
+passed. The flow built route-2 from the floorplan as committed in `6414a76` (synthesis was unchanged), and later
+commits touch only the records. The record of that run is `runs/signoff.csv` (written by `signoff run --record`)
+and `runs/route2.rst`. `lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
+No check is pending, waived or skipped; antenna is not applicable because the kit has no antenna rules.
 
 ## Targets and results
 
-Layout figures come from run route-1 (commit `f363669` for the flow, the stages as committed); the runs are described
-in `runs/`. Figures marked "route-1 tree" were measured on its clock tree database with placement parasitics.
+Layout figures come from run route-2 (the flow of commits `87af30f` and `6414a76` on the RTL of `a7a36fa`), measured
+by `make signoff SIGNOFF_ARGS=--record` on its final database; the runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock `clk_core` | 1.000 ns at SS 0.63 V 100 C | setup met in both modes at SS, TT and FF | route-1, `signoff run --only` |
-| Setup at SS, hold at SS and FF after routing | 0 ps, 30/8 ps uncertainty, 5% OCV | **hold -2.7 ps** at FF on 2 endpoints (func and shift) and **-3.0 ps** on 5 `tx_data` outputs in shift; everything else met | route-1, `signoff run --only` |
+| Clock `clk_core` | 1.000 ns at SS 0.63 V 100 C | setup met in both modes at SS, TT and FF, worst 5.8 ps at SS | route-2, `signoff run` |
+| Setup at SS, hold at SS and FF after routing | 0 ps, 30/8 ps uncertainty, 5% OCV | met: worst hold 11.7 ps at FF, output hold 22.6 ps (`tx_data` in shift at FF), setup 5.8 ps at SS | route-2, `signoff run` |
 | Solver throughput | 8, 4 or 3 cycles per update at 1, 2 or 3 pipelines | 8.0 cycles at `SOLVER_PIPES` 1 | bench workload |
 | Placed cells | about 50,000 | 54,076 placed (plus 8,180 tap cells), 53,393 synthesized | place-5 |
-| SLVT share | at most 35% of cells | 16.9% of 56,824 cells (LVT 15.2%, RVT 67.9%) | route-1, `make cell-share` |
-| Outline and utilization | macro height plus halo, 52% | die 288.20 x 170.91 um, core 288.20 x 170.37 um, 52.6% (cells 7,950 um2, taps 239 um2, macros 17,637 um2) | route-1, `make cell-share` |
-| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 17 iterations, `routing` passes; some supply metal on M7, see below | route-1 |
-| `clk_core` insertion | 350 ps | **386.4 ps** at SS (243.8 at FF), late with derate | route-1, `make clock-report` |
-| `clk_core` skew | 80 ps | **154.7 ps** at SS, **92.2 ps** at FF, the transmit branch included | route-1, `make clock-report` |
-| `tx_clk` pin arrival | 420 ps | 363.1 ps at SS, transmit flip-flops at 231.8 ps | route-1, `make clock-report` |
-| Receive lane skew | 30 ps over 13 lanes | 1.5 ps; every lane within 51.7 ps of the window's center (limit 140) | route-1, `make clock-report` |
-| Transmit pin skew | 40 ps over 7 pins | 28.6 ps at SS | route-1, `make clock-report` |
+| SLVT share | at most 35% of cells | 15.5% of 61,994 cells (LVT 14.2%, RVT 70.2%) | route-2, `make cell-share` |
+| Outline and utilization | macro height plus halo, 52% | die 288.20 x 170.91 um, core 288.20 x 170.37 um, 53.6% (cells 8,449 um2, taps 239 um2, macros 17,637 um2) | route-2, `make cell-share` |
+| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 18 iterations; some supply metal on M7, see below | route-2 |
+| `clk_core` insertion | 350 ps | 343.5 ps at SS (221.4 at FF), late with derate | route-2, `make clock-report` |
+| `clk_core` skew | 80 ps | 79.2 ps at SS, 47.8 ps at FF, the transmit branch included | route-2, `make clock-report` |
+| `tx_clk` pin arrival | 420 ps | 406.5 ps at SS, transmit flip-flops at 273.4 ps | route-2, `make clock-report` |
+| Receive lane skew | 30 ps over 13 lanes | 1.3 ps; every lane within 52.5 ps of the window's center (limit 140) | route-2, `make clock-report` |
+| Transmit pin skew | 40 ps over 7 pins | 31.1 ps at SS | route-2, `make clock-report` |
 | Receive pins to channelizer input | at most 7 cycles, constant in a run | 5.99 to 7.00 cycles over 16 `rx_clk` phases and with 20 ps jitter, constant in every run | `make rx-latency` |
-| Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | route-1, `make gating-depth` |
-| Idle power | at most 15% of full load | 12.60% (1.98 of 15.71 mW, TT, extracted parasitics) | route-1, `make power-ratio` |
-| Static IR drop | 3% per rail | not yet run | - |
+| Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | route-2, `make gating-depth` |
+| Idle power | at most 15% of full load | 12.37% (1.97 of 15.93 mW, TT, extracted parasitics) | route-2, `make power-ratio` |
+| Static IR drop | 3% per rail | 1.14% (VDD, 7.95 mV) and 0.89% (VSS, 6.25 mV), at the register files, 82.6 mW at TT | route-2, `signoff run` |
 | Control outputs after reset | none unknown in a four-state simulation | none unknown (Icarus, resets at their minimum lengths) | `make reset-sim` |
-| Scan flush | every bit through every chain | all ten chains of the final netlist | route-1, `make scan-flush` |
+| Scan flush | every bit through every chain | all ten chains of the final netlist | route-2, `make scan-flush` |
 | Coverage | 90% of lines and branches | 99.2% of lines, 96.7% of branches | `signoff --only coverage` |
 | Mutants | 85% and 70% caught | passed; two survivors, one unreachable and one equivalent | `signoff --only mutants` |
 
 `SOLVER_PIPES` is 1. The first synthesis gave 53,069 cells at one pipeline, 58,890 at two and 67,590 at three, all
 above the planned 50,000 before placement buffering, so one pipeline comes nearest.
 
-What is closed: the RTL of every unit, its reference model and unit tests, the top-level bench (ten runs, all
-passing), coverage, the mutant check, the four-state reset simulation, the receive latency over `rx_clk` phases,
-the constraints of both modes, and the flow to GDS. On the final database of route-1, `signoff run --only` passed
-lock, size, equiv, structure, crossings, placement, macros, grid, routing, antenna (the kit has no antenna rules),
-parasitics, corners, sdc, constrained and exceptions, and the own scripts passed utilization, SLVT share, lane and pin skew,
-the `tx_clk` arrival, clock-pin slew, gating depth, idle power, the scan flush of the final netlist, the receive
-latency and the reset simulation.
+Margins are thin in places, and each is the figure of route-2: `clk_core` skew 79.2 ps against 80, setup 5.8 ps at
+SS, `tx_clk` 406.5 ps against 420, receive port skew 47.4 ps against 50 at SS, utilization 53.6% inside 52 +- 2.
+A later run that moves the placement can miss any of them.
 
-What fails: hold at FF by 2.7 ps on two scan-input paths and by 3.0 ps on five `tx_data` outputs in shift mode;
-`scan_en`, held by case analysis in the functional SDC, was left unbuffered by the flow and reaches 7,152 pins with
-a 100 ns slew (electrical); the transmit flip-flops are clocked 72 ps before the mean of the port registers at SS,
-over the 50 ps that `clocks` allows; and clk_core insertion (386.4 ps against 350) and skew (154.7 ps against 80).
-Not yet judged on route-1: gatesim, rtl, power, ir, drc and lvs, and `runs/signoff.csv`.
+Known weaknesses:
 
-Known weaknesses: the mutant check passes with two survivors, the saturation at exponent 7, which no input at the
-pins reaches, and a spurious bank read after reset, which was shown equivalent at the slice's outputs
-(`runs/mutants.rst`). Detailed routing takes over two hours: the grid stacks vias from every M2 rail to every M7
-strap, and the first iterations' markers sit on M2 and M3 around those stacks and the cells' pins
-(`runs/route.rst`). The flow's two-corner sessions misjudge the forwarded clock by about 180 ps, so its transmit
-lanes are kept out of repair and judged one corner at a time. Synthesis drops the names of 691 delay-line and
-twiddle bits, which the rtl check then covers by random runs instead of proof. In the first `make signoff`, the
-floorplan check counted fill cells into utilization (95.7%); it was corrected and then read 52.6%.
+- The mutant check passes with two survivors: the saturation at exponent 7, which no input at the pins reaches,
+  and a spurious bank read after reset, which was shown equivalent at the slice's outputs (`runs/mutants.rst`).
+- Detailed routing takes 1 h 42 min on 8 threads (route-2): the grid stacks vias from every M2 rail to every M7
+  strap, and the first iterations' markers sit on M2 and M3 around those stacks and the cells' pins.
+- The flow's two-corner sessions misjudge the forwarded clock by about 180 ps, so its transmit lanes are kept out
+  of repair and judged one corner at a time; its final report reads -95 ps on them, an artifact of that session.
+- The timing ECO swaps threshold-voltage flavors only, so it can't slow a path of RVT cells or a scan input fed
+  straight from a flip-flop; in route-2 it left one endpoint under its 10 ps hold margin (5.9 ps), which sign-off
+  passes.
+- The hold repair at global route (20 ps margin) inserted 4,436 buffers, which took utilization from 52.6% (route-1)
+  to 53.6%.
+- The `scan_en` tree that repair builds is a chain of 35 buffer levels; its slew passes, and shift runs at 100 MHz,
+  but it is not balanced.
+- Synthesis drops the names of 691 delay-line and twiddle bits, which the rtl check then covers by random runs
+  instead of proof.
+- Sign-off's drop analysis gives each 64x64 register file 7.5 mW and each 2048x39 bank 8.8 mW (its scripts in
+  `build/signoff/full/ir/`), more than the 2 and 6 mW of the specification; the drop figures above are at those.
 
 The power grid puts thin M7 straps under the M8 and M9 mesh, because full-width M8 straps blocked the other net's
-stacked vias and the stacks alone failed the grid check. This puts some supply metal on M7, a signal layer.
+stacked vias and the stacks alone failed the grid check. This puts some supply metal on M7, a signal layer, also in
+the register files' own M7 straps.
 
 ## RTL freeze
 
@@ -110,7 +112,8 @@ The full run is:
 It builds every result from the committed files to GDS (`build/flow/6_final.odb` and `6_final.gds`), runs the whole
 `signoff run signoff/lugano_cal.toml` into `build/signoff/full/`, and runs the project's own checks on the final
 database and netlist, three at a time, each even when another fails. It fails if `signoff` or any own check does.
-Run route-1 took about three hours on 8 threads from the placed database to GDS, two of them in detailed routing.
+Run route-2 took about 2 h 50 min on 8 threads from the floorplan to GDS, 1 h 42 min of it in detailed routing, and the
+whole `make signoff` after it 46 minutes.
 
 Other targets:
 
