@@ -2,7 +2,13 @@ Route-2
 =======
 
 Route-2 is the flow of commit ``87af30f`` and its successors in ``flow/`` on the RTL of commit ``a7a36fa``, run from
-the floorplan to GDS with ``make gds`` on 8 threads. It answers each miss of route-1 (``signoff_route1.rst``).
+the floorplan to GDS with ``make gds`` on 8 threads, in the working tree with the synthesized netlist of route-1
+(the synthesis inputs had not changed). It answers each miss of route-1 (``signoff_route1.rst``).
+
+How it ran: the 20 ps hold margin reached ``flow/cts_repair.tcl`` after that stage had read its script with 10 ps,
+and before the global-route stage read its own with 20 ps. When ``make signoff`` later found the tree repair's
+inputs changed, the stamp was set back to the hash of the script as it had run and the script restored to 10 ps
+(commit ``6414a76``), so that the committed stages are those that built the database; no stage was run twice.
 
 Changes from route-1
 --------------------
@@ -103,3 +109,49 @@ The own scripts in the same run::
 
 The run's pending list held one row, for the own clock report, which that run then passed; it was removed
 afterwards and no row is left.
+
+Worst paths of each mode and corner
+-----------------------------------
+
+Sign-off's worst slack of each kind, in ns, from ``build/signoff/full/report.json``::
+
+    setup/func/SS            0.005835 ns (at least 0), u_solver.phase[3]$_SDFF_PP0_/QN to u_solver.b_word[2][34]$_DFFE_PP_/D
+    output_setup/func/SS     0.086383 ns (at least 0), tx_data[4]$_DFF_P_/QN to tx_data[4]
+    hold/func/SS             0.036433 ns (at least 0), u_channelizer.ignore_count[3]$_SDFF_PP1_/QN to u_solver.write_value[12]$_SDFFE_PP0P_/SI
+    output_hold/func/SS      0.062224 ns (at least 0), tx_data[0]$_DFF_P_/QN to tx_data[0]
+    setup/func/TT            0.14661 ns (at least 0), rx_data[2] to u_link_rx.fall_data[2]$_DFF_N_/D
+    output_setup/func/TT     0.087118 ns (at least 0), tx_data[4]$_DFF_P_/QN to tx_data[4]
+    hold/func/TT             0.021219 ns (at least 0), u_sequencer.solve_start$_SDFF_PP0_/QN to u_accumulator.u_slice_south.sum_q[1]$_DFF_P_/SI
+    output_hold/func/TT      0.05475 ns (at least 0), tap_ready$_DFF_P_/QN to tap_ready
+    setup/func/FF            0.14844 ns (at least 0), rx_data[2] to u_link_rx.fall_data[2]$_DFF_N_/D
+    output_setup/func/FF     0.086711 ns (at least 0), tx_data[4]$_DFF_P_/QN to tx_data[4]
+    hold/func/FF             0.011654 ns (at least 0), u_sequencer.sweeps[0]$_SDFFE_PP0P_/QN to u_solver.sweep_clock[4]$_SDFF_PP0_/SI
+    output_hold/func/FF      0.037411 ns (at least 0), tap_ready$_DFF_P_/QN to tap_ready
+    setup/shift/SS           0.6853 ns (at least 0), u_sequencer.link_run_enable$_SDFF_PP0_/QN to u_link_rx.u_run_enable_sync.stage1$_DFF_P_/D
+    output_setup/shift/SS    5.674 ns (at least 0), reg_rdata[8]$_SDFF_PN0_/QN to scan_out[9]
+    hold/shift/SS            0.036433 ns (at least 0), u_channelizer.ignore_count[3]$_SDFF_PP1_/QN to u_solver.write_value[12]$_SDFFE_PP0P_/SI
+    output_hold/shift/SS     0.052283 ns (at least 0), tx_data[0]$_DFF_P_/QN to tx_data[0]
+    setup/shift/TT           0.77439 ns (at least 0), u_sequencer.link_run_enable$_SDFF_PP0_/QN to u_link_rx.u_run_enable_sync.stage1$_DFF_P_/D
+    output_setup/shift/TT    5.7545 ns (at least 0), reg_rdata[8]$_SDFF_PN0_/QN to scan_out[9]
+    hold/shift/TT            0.021219 ns (at least 0), u_sequencer.solve_start$_SDFF_PP0_/QN to u_accumulator.u_slice_south.sum_q[1]$_DFF_P_/SI
+    output_hold/shift/TT     0.034271 ns (at least 0), tx_data[0]$_DFF_P_/QN to tx_data[0]
+    setup/shift/FF           0.82597 ns (at least 0), u_sequencer.link_run_enable$_SDFF_PP0_/QN to u_link_rx.u_run_enable_sync.stage1$_DFF_P_/D
+    output_setup/shift/FF    5.8023 ns (at least 0), reg_rdata[8]$_SDFF_PN0_/QN to scan_out[9]
+    hold/shift/FF            0.011654 ns (at least 0), u_sequencer.sweeps[0]$_SDFFE_PP0P_/QN to u_solver.sweep_clock[4]$_SDFF_PP0_/SI
+    output_hold/shift/FF     0.022633 ns (at least 0), tx_data[0]$_DFF_P_/QN to tx_data[0]
+
+First path of each report in ``build/signoff/full/timing/MODE/CORNER`` (the reports list the path groups in turn,
+so a first path is not always the worst), slack in ns::
+
+    func  SS setup  0.1484 | core_rst_n -> _94367_/B
+    func  SS hold   0.0364 | u_channelizer.ignore_count[3]$_SDFF_PP1_ -> u_solver.write_value[12]$_SDFFE_PP0P_
+    func  TT setup  0.2342 | core_rst_n -> _94367_/B
+    func  TT hold   0.0212 | u_sequencer.solve_start$_SDFF_PP0_ -> u_accumulator.u_slice_south.sum_q[1]$_DFF_P_
+    func  FF setup  0.2799 | core_rst_n -> _94367_/B
+    func  FF hold   0.0117 | u_sequencer.sweeps[0]$_SDFFE_PP0P_ -> u_solver.sweep_clock[4]$_SDFF_PP0_
+    shift SS setup  0.6853 | u_sequencer.link_run_enable$_SDFF_PP0_ -> u_link_rx.u_run_enable_sync.stage1$_DFF_P_
+    shift SS hold   0.0364 | u_channelizer.ignore_count[3]$_SDFF_PP1_ -> u_solver.write_value[12]$_SDFFE_PP0P_
+    shift TT setup  0.7744 | u_sequencer.link_run_enable$_SDFF_PP0_ -> u_link_rx.u_run_enable_sync.stage1$_DFF_P_
+    shift TT hold   0.0212 | u_sequencer.solve_start$_SDFF_PP0_ -> u_accumulator.u_slice_south.sum_q[1]$_DFF_P_
+    shift FF setup  0.8260 | u_sequencer.link_run_enable$_SDFF_PP0_ -> u_link_rx.u_run_enable_sync.stage1$_DFF_P_
+    shift FF hold   0.0117 | u_sequencer.sweeps[0]$_SDFFE_PP0P_ -> u_solver.sweep_clock[4]$_SDFF_PP0_
