@@ -122,3 +122,17 @@ max = 3
 figure = "update_cycles_bound"
 value = "bench_update_cycles * bench_solver_pipes - (bench_solver_pipes - 1) * (bench_solver_pipes - 2) / 2"
 max = 8.0
+
+# Outline, fixed at RTL freeze: as tall as a 2048x39 macro plus its halo
+# (166.60 + 2 x 2.16 um, 633 rows), and wide enough that the frozen design's
+# cells, taps and macros (26,325 um2 on the first routed database that passed
+# sign-off) fill 52% of the core: 297.1 x 170.91 um, 50,786 um2, within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 50280
+max = 51290
+
+[[goal]]
+figure = "die_height_um"
+min = 170.6
+max = 171.3
