@@ -70,9 +70,9 @@ set edge_rows 1
 set target_utilization 0.52
 set utilization_tolerance 2.0
 
-# Width from the synthesized netlist at one solver pipeline: cells with their scan twins, taps, port
-# and repair buffers and the macros fill 52% of the core (25,530 um2 placed over 170.37 um of rows)
-set die_width 288.2
+# Width from the first routed design: its cells (8,449 um2), taps (239 um2) and macros (17,637 um2)
+# fill 52% of a core 170.37 um tall at 297.1 um
+set die_width 297.1
 set halo_rows 8
 
 # Macro columns, west to east: {instance orientation} or a logic column {logic width}
