@@ -83,16 +83,19 @@ foreach net [$block getNets] {
 }
 puts "Clock: $moved leaf buffers moved to their registers"
 
-# Skip delay buffers ahead of a register's branch
-# Climb from the register's clock pin to the first delay buffer, connect the pin below it to the net
-# ahead of the nearest count buffers of the delay chain (all of them when count is 0), and remove the
-# buffers left without a load.
-proc skip_delay_buffers {register {count 0}} {
-  set term [[[ord::get_db_block] findInst $register] findITerm CLK]
+# Skip delay buffers ahead of a register's or macro's branch
+# Climb from the clock pin to the first delay buffer, connect the pin below it to the net ahead of the
+# nearest count buffers of the delay chain (all of them when count is 0, all but -count when count is
+# negative), and remove the buffers left without a load.
+proc skip_delay_buffers {pin_name {count 0}} {
+  set term [[ord::get_db_block] findITerm $pin_name]
+  if {$term eq "NULL"} {
+    error "no clock pin $pin_name"
+  }
   while {1} {
     set output [[$term getNet] getFirstOutput]
     if {$output eq "NULL"} {
-      error "no delay buffer ahead of $register"
+      error "no delay buffer ahead of $pin_name"
     }
     set driver [$output getInst]
     if {[string match delaybuf* [$driver getName]]} {
@@ -100,16 +103,24 @@ proc skip_delay_buffers {register {count 0}} {
     }
     set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
   }
-  set bypassed {}
+  set chain {}
   set net [$term getNet]
-  while {($count == 0 || [llength $bypassed] < $count)
-         && [set output [$net getFirstOutput]] ne "NULL" && [string match delaybuf* [[$output getInst] getName]]} {
-    set driver [$output getInst]
-    lappend bypassed $driver
-    set net [[$driver findITerm A] getNet]
+  while {[set output [$net getFirstOutput]] ne "NULL" && [string match delaybuf* [[$output getInst] getName]]} {
+    lappend chain [$output getInst]
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+  if {$count < 0} {
+    set count [expr {max(0, [llength $chain] + $count)}]
+  } elseif {$count == 0} {
+    set count [llength $chain]
+  }
+  set bypassed [lrange $chain 0 [expr {$count - 1}]]
+  if {![llength $bypassed]} {
+    puts "Clock: $pin_name keeps its [llength $chain] delay buffers"
+    return
   }
   $term disconnect
-  $term connect $net
+  $term connect [[[lindex $bypassed end] findITerm A] getNet]
   foreach buffer $bypassed {
     set output [[$buffer findITerm Y] getNet]
     if {[llength [$output getITerms]] > 1} {
@@ -118,25 +129,44 @@ proc skip_delay_buffers {register {count 0}} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
-  puts "Clock: $register ahead of [llength $bypassed] delay buffers"
+  puts "Clock: $pin_name ahead of [llength $bypassed] of [llength $chain] delay buffers"
 }
 
 # Clock the transmit branch and the receive capture registers early
 # The builder delays both to match the larger branches. The forwarded clock needs the transmit branch
-# early, so that the tx_clk pin stays within 420 ps, and the receive window wants the capture registers
-# on a short local tree. Skipping all five of the transmit branch's delay buffers (route-1) put its
-# registers 72 ps before the port registers' mean at SS, over the 50 ps of port skew, and missed output
-# hold on tx_data in shift by 3 ps; skipping two of them, about 30 ps at SS, keeps three, about 45 ps
-# later, which leaves the tx_clk pin near 410 ps.
-skip_delay_buffers {tx_clk$_DFF_P_} 2
-skip_delay_buffers {u_link_rx.rise_data\[0\]$_DFF_P_}
+# early, so that the tx_clk pin stays within 420 ps. Skipping all five of the transmit branch's delay
+# buffers (route-1) put its registers 72 ps before the port registers' mean at SS, over the 50 ps of port
+# skew; skipping two of them (route-2) put them at 273 ps and the tx_clk pin at 406.5 ps.
+skip_delay_buffers {tx_clk$_DFF_P_/CLK} 2
+
+# Keep one delay buffer ahead of the receive capture registers
+# With all four skipped (route-2) they were clocked 47.4 ps before rx_clk's mean register at SS, against
+# 50 ps of port skew, since the 208 FIFO flip-flops behind the storage gate set the mean. With all four
+# kept (route-1) they were 95 ps late and missed hold on rx_data in shift by 2 ps.
+skip_delay_buffers {u_link_rx.rise_data\[0\]$_DFF_P_/CLK} -1
 
 # Take the core reset synchronizer off part of its delay chain
 # Its two flip-flops are the only registers on clk_core with no gate ahead of them, and the builder gave
 # their branch a chain of 21 delay buffers from the port, which clocked them at 386 ps at SS in route-1,
 # 44 ps after the latest macro and over the 350 ps of insertion. Five buffers fewer, about 15 ps each
 # at SS, put them near the registers' median of 310 ps.
-skip_delay_buffers {u_core_reset_sync.stage1$_DFF_PN0_} 5
+skip_delay_buffers {u_core_reset_sync.stage1$_DFF_PN0_/CLK} 5
+
+# Take the estimate register files off two delay buffers each
+# The builder balances the macros on a tree of their own, and gave these two a chain of ten, which made
+# them the latest clk_core pins of route-2 at 332 to 343.5 ps at SS, against 350 ps of insertion and the
+# flip-flops' 264 to 333 ps.
+foreach macro {u_estimate_a.u_macro u_estimate_b.u_macro} {
+  foreach pin {wclk rclk} {
+    skip_delay_buffers $macro/$pin 2
+  }
+}
+
+# Slow the free-running gate
+# Its 107 flip-flops sit in every unit, and the builder clocked them from 264 ps at SS on route-2, the
+# earliest clk_core pins and 79 ps before the latest. An RVT gate in place of the SLVT one delays the
+# whole branch, which the builder has already balanced, by one gate's difference in delay.
+[$block findInst u_gate_free.u_icg] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 
 # Drive each macro's clock pin from a buffer beside it
 # The builder shares one buffer among up to four macros, and the long wires to their pins gave a

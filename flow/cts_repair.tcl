@@ -33,6 +33,16 @@ check_supplies
 
 write_db $build_dir/6_1_cts.odb
 
+# Judge and repair the transmit lanes one corner at a time
+set ::env(TRANSMIT_DB) $build_dir/6_1_cts.odb
+set ::env(TRANSMIT_REPORT) $build_dir/reports/cts_transmit.txt
+set ::env(TRANSMIT_MARGIN) 10
+close [open $::env(TRANSMIT_REPORT) w]
+foreach corner {slow fast} {
+  set ::env(TRANSMIT_CORNER) $corner
+  exec openroad -no_init -no_splash -exit -threads $threads flow/transmit_lanes.tcl >@ stdout 2>@ stderr
+}
+
 # Report timing after repair: setup at the slow corner, hold at the fast one
 estimate_parasitics -placement
 set channel [open $report a]

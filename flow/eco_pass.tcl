@@ -5,8 +5,8 @@
 # flavor (RVT to LVT, LVT to SLVT), where the cell keeps 50 ps of hold at this corner; it then writes
 # each cell's slow-corner setup slack to ECO_SLACKS. The hold pass loads the fast corner and swaps cells
 # for their next slower flavor where that file gives the cell 40 ps of setup at the slow corner, more
-# than a few swaps on one path take. The transmit lanes keep their cells (flow/transmit.tcl): the tree
-# balances them.
+# than a few swaps on one path take. One corner a session times the transmit lanes as sign-off does, so
+# they are repaired here like any other path.
 
 set pass $::env(ECO_PASS)
 set settings [dict get {
@@ -17,7 +17,6 @@ set ::clock_tree_built 1
 set corners [dict get $settings corner]
 set stage_input $::env(ECO_INPUT)
 source flow/load.tcl
-source flow/transmit.tcl
 read_spef $::env(ECO_SPEF)
 
 # Margin, in ps, over the SDC's clock uncertainty, and the most rounds over the endpoints

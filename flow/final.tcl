@@ -38,3 +38,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end >> $report
 report_design_area
+
+# Report the transmit lanes one corner a session, as sign-off times them
+set ::env(TRANSMIT_DB) $build_dir/6_final.odb
+set ::env(TRANSMIT_SPEF) $build_dir/6_final.spef
+set ::env(TRANSMIT_REPORT) $build_dir/reports/final_transmit.txt
+close [open $::env(TRANSMIT_REPORT) w]
+foreach corner {slow fast} {
+  set ::env(TRANSMIT_CORNER) $corner
+  exec openroad -no_init -no_splash -exit -threads $threads flow/transmit_lanes.tcl >@ stdout 2>@ stderr
+}

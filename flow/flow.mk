@@ -15,11 +15,11 @@ PDN_INPUTS := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_floorplan.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
 PLACE_INPUTS := flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_scan.odb
 CTS_INPUTS := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_place.odb
-CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_0_tree.odb
+CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/transmit.tcl flow/transmit_lanes.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_0_tree.odb
 GROUTE_INPUTS := flow/groute.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_1_cts.odb
 DROUTE_INPUTS := flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_1_groute.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_pass.tcl flow/extract.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_2_route.odb
-FINAL_INPUTS := flow/final.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_3_eco.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_pass.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_2_route.odb
+FINAL_INPUTS := flow/final.tcl flow/extract.tcl flow/transmit_lanes.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_3_eco.odb
 GDS_INPUTS := $(FLOW_DIR)/6_final.def
 
 .PHONY: synth floorplan pdn scan place cts groute droute eco final gds check-floorplan FORCE
@@ -111,6 +111,7 @@ $(FLOW_DIR)/6_0_tree.odb: $(FLOW_DIR)/cts.stamp
 $(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/cts_repair.stamp
 	$(call run_stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
 	@grep -E "repair|worst slack|tns" $(FLOW_DIR)/reports/cts_timing.txt
+	@grep -E "^transmit" $(FLOW_DIR)/reports/cts_transmit.txt
 
 $(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/groute.stamp
 	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
@@ -127,6 +128,7 @@ $(FLOW_DIR)/7_3_eco.odb: $(FLOW_DIR)/eco.stamp
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
 	@grep -E "worst slack|tns" $(FLOW_DIR)/reports/final_timing.txt
+	@grep -E "^transmit" $(FLOW_DIR)/reports/final_transmit.txt
 
 # Files written beside a stage's database
 $(FLOW_DIR)/5_place.v: $(FLOW_DIR)/5_place.odb
