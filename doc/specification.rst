@@ -646,15 +646,19 @@ Floorplan
 ---------
 
 The core is as tall as a 2048x39 macro plus a halo of 8 rows above and below, ``166.60 + 2 * 2.16 = 170.92 um``,
-which holds 633 rows of 0.27 um. The macros cover ``5 * 3,387 + 3 * 234 = 17,637 um2`` (20.33 x 166.60 and
-8.36 x 28.00). Standard cells are estimated at 7,000 um2, from 10,000 scan flip-flops of 0.36 um2 and 40,000 other
-cells of 0.085 um2. At 52% utilization, counting cells, taps and macros over the core, the core takes
-``(17,637 + 7,000) / 0.52 = 47,380 um2``, so it is ``47,380 / 170.92 = 277 um`` wide. The width is fixed again from
-the first synthesis's area and enters the sign-off limits at RTL freeze.
+which holds 633 rows of 0.27 um. The first and last rows stay empty, because a rail on the die's edge can take no
+via to the straps, so the rows span 170.37 um. The macros cover ``5 * 3,387 + 3 * 234 = 17,637 um2`` (20.33 x 166.60
+and 8.36 x 28.00).
+
+The width comes from the frozen design as first routed (run route-2): its standard cells take 8,449 um2 and its tap
+cells 239 um2, with scan flip-flops, port and repair buffers, the clock tree and the hold buffers included. With the
+macros that is 26,325 um2, and at 52% utilization the core takes ``26,325 / 0.52 = 50,625 um2``, which is
+``50,625 / 170.37 = 297.1 um`` wide on the site grid. The die is 297.1 x 170.91 um, 50,778 um2. The floorplan check
+holds utilization to 52% within 2 points either way, since later runs move the buffer count by a few hundred cells.
 
 The columns follow the data from west to east. A macro keeps a 2.16 um halo on each side that faces logic, so the
-eight such halos take 17.28 um, and ``u_bank_w`` and ``u_tap_table`` abut back to back. The logic columns share the
-remaining 126.07 um in the proportion 60 : 44 : 23.
+eight such halos take 17.28 um, and ``u_bank_w`` and ``u_tap_table`` abut back to back. Macros and channels take
+133.65 um, and the logic columns share the remaining 163.46 um in the proportion 60 : 44 : 23.
 
 .. list-table::
    :header-rows: 1
@@ -664,7 +668,7 @@ remaining 126.07 um in the proportion 60 : 44 : 23.
      - Width (um)
      - Contents
    * - West logic
-     - 59.6
+     - 77.2
      - ``link_rx`` and ``link_tx`` at the pins, pilot generator, channelizer and ``u_delay_line``
    * - ``u_bank_n``, MY
      - 20.33
@@ -676,7 +680,7 @@ remaining 126.07 um in the proportion 60 : 44 : 23.
      - 20.33
      - Pins face west
    * - Solver
-     - 43.7
+     - 56.6
      - Solver, ``u_estimate_a``, ``u_estimate_b``, clock root
    * - ``u_bank_s``, MY
      - 20.33
@@ -691,7 +695,7 @@ remaining 126.07 um in the proportion 60 : 44 : 23.
      - 20.33
      - Back to back with ``u_bank_w``, pins face east
    * - East logic
-     - 22.8
+     - 29.6
      - Tap port, register port and sequencer
 
 Channels are at least 14 um wide so that their rows get tap cells. The solver writes taps across the south bank,
