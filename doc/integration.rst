@@ -1,0 +1,288 @@
+Lugano-CAL integration notes
+============================
+
+``lugano_cal`` is one flat ASAP7 hard block with eight SRAM macros inside. It takes ``clk_core`` at 1.0 GHz from the
+converter PLL, talks to the front-end die over a forwarded-clock receive link and a forwarded-clock transmit link on
+its west edge, serves the beamformer through the tap read port and the host through the register port on its east
+edge, and takes its scan and test pins on its south edge. This document tells you, the integrator, what the block
+needs at its boundary and what its hand-off views contain. The behavior at the ports is defined in the interface
+specification, and how the block is built in the specification.
+
+The figures below come from run route-2, whose die is 288.198 um wide. The
+coming run widens the die to 297.1 um, so its pin coordinates, clock figures and power differ, and the tables are
+generated again from its database.
+
+Link pins
+---------
+
+Both links sit on the west edge in one column of M4 pins at a pitch of 0.96 um, the receive group to the north of
+the transmit group, with each link's clock pin in the middle of its lanes. The table below is the pin order that the
+block's team publishes to the front-end die's team. Coordinates are the center of each pin shape, in um from the
+block's lower-left corner. The table is generated from the final database by ``scripts/pin_table.py``, which
+``make pin-tables RUN=<run>`` runs on ``build/flow/6_final.odb``. The script fails if a pin is missing, off the
+west edge or out of order.
+
+.. include:: link_pins.inc
+
+Timing at the link pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both link budgets count from the link clock at the block's pins. Keep the routes between the bumps and the block's
+pins alike for each link's clock and lanes, because any skew between them comes out of the windows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Link
+     - What the pins need or give
+     - Constraint
+     - Result (route-2, ``make clock-report`` and ``signoff run``)
+   * - Receive
+     - ``rx_data`` and ``rx_frame`` valid at least 170 ps before and 170 ps after each ``rx_clk`` edge, both edges,
+       ``rx_clk`` at 1.0 GHz
+     - Input delay 330 ps maximum and 170 ps minimum against each ``rx_clk`` edge
+     - Lane skew 1.3 ps over the 13 lanes (limit 30), every lane within 52.5 ps of its window's center (limit
+       140)
+   * - Transmit
+     - Every ``tx_data`` pin switches within 120 ps of the ``tx_clk`` edge, both edges, ``tx_clk`` at 500 MHz
+     - Output delay -120 ps maximum and 120 ps minimum against each ``tx_clk`` edge, timed from the edge of the
+       lane's own launch
+     - Pin skew 31.1 ps over the 7 pins at SS (limit 40), output setup slack 86.4 ps (SS), output hold slack
+       62.2 ps (SS, func) and 22.6 ps (FF, shift)
+
+The die samples each transmitted half-word about a quarter of the ``tx_clk`` period (500 ps) after its edge.
+
+Clocks at the boundary
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Clock
+     - Period
+     - What you must provide or balance
+   * - ``clk_core``
+     - 1.000 ns
+     - From the converter PLL. Inside, the tree reaches the registers 343.5 ps after the pin at the latest at SS
+       (limit 350) and 221.4 ps at FF, with 79.2 ps of skew at SS (limit 80). The tap port's budgets count from
+       the mean arrival at the block's registers, 283.0 ps (SS), 217.4 ps (TT) and 183.3 ps (FF). Balance the
+       registers of your tap read logic to the block's ``clk_core`` pin plus that mean.
+   * - ``tx_clk``
+     - 2.000 ns
+     - An output. ``clk_core`` divided by 2 in a flip-flop beside the pin, toggling only while the pilot runs,
+       406.5 ps after ``clk_core`` at the pin at SS (limit 420), with the transmit flip-flops at 273.4 ps. Create
+       it at your level as a generated clock on the block's pin, ``create_generated_clock -source`` your
+       ``clk_core`` ``-divide_by 2``.
+   * - ``rx_clk``
+     - 1.000 ns
+     - Forwarded by the die with the receive data. It shares ``clk_core``'s reference but its phase is unknown,
+       so it is asynchronous to ``clk_core`` and needs no balance against it. Route it alike with its lanes.
+   * - ``reg_clk``
+     - 10.000 ns
+     - Asynchronous. The register port's budgets are 4 ns outside on inputs and outputs, counted from the mean
+       arrival at the block's registers, 55.7 ps at SS.
+
+Clock figures are from run route-2 (``make clock-report`` and ``signoff run``, sign-off's mean arrivals). Judge the
+forwarded clock with one corner loaded in a session. With several corners in one session, OpenSTA mixes their
+latencies on a generated clock.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Each is asserted asynchronously and released through a two-stage
+synchronizer inside the block, so you may drive it from any clock or none. Hold each reset for at least its minimum
+length with the other clocks running. The resets need no order, and each can be applied alone or with the others.
+After a reset pin rises, the logic runs normally from the fourth edge of its clock (the second with ``test_mode``
+at 1, where the pins bypass the synchronizers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - What a reset of this domain alone does
+   * - ``core_rst_n``
+     - 16 ``clk_core`` cycles
+     - Every ``clk_core`` flip-flop returns to reset, the registers and status included. A run stops, the pilot
+       stops with ``tx_clk`` low, and the macros keep their contents, so a solve cut short leaves a mix of old and
+       new taps. ``tap_ready`` and ``tap_rvalid`` are 0 during the reset. The receive side keeps running and
+       acquires again after the reset. A waiting register access is performed after the reset.
+   * - ``rx_rst_n``
+     - 16 ``rx_clk`` cycles
+     - The receive FIFO storage and write pointer return to reset. LINK_LOCKED drops, and a run in its
+       measurement aborts with SLIP and ABORTED. Registers and taps are untouched.
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - Only the ``reg_clk`` side of the register port returns to reset, and ``reg_ack`` is 0. An access already
+       handed to the core is performed once but not acknowledged. Keep ``reg_req`` low during the reset.
+
+The edges at the pins around each reset are given in the interface specification, section Resets at the ports.
+
+Power
+-----
+
+The supply pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10.8 um for each
+net (26 VDD and 27 VSS straps in route-2). Connect every strap. The drop figures below assume each strap is an ideal
+source. In a hierarchy the drops of the levels add, so your grid must hold the top's share of the 3% limit minus the
+block's own drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 30 18
+
+   * - Figure
+     - Value
+     - Conditions
+     - Run
+   * - Standard-cell power at full load
+     - 15.93 mW
+     - TT, workload run of the testbench, extracted parasitics (``make power-ratio``)
+     - route-2
+   * - Standard-cell power at idle
+     - 1.97 mW
+     - TT, all clocks running, no run, no register access or tap request
+     - route-2
+   * - Idle over full load
+     - 12.37%
+     - Limit 15%
+     - route-2
+   * - Macro power as assumed by the specification (estimate)
+     - 36 mW
+     - 6 mW for each of five 2048x39 and 2 mW for each of three 64x64 macros
+     - specification
+   * - Macro power as sign-off's analysis takes it (estimate)
+     - 66.6 mW
+     - About 8.8 mW for each 2048x39 and 7.5 mW for each 64x64 macro, from their typical views
+     - route-2
+   * - Total at the workload (estimate)
+     - 82.6 mW
+     - TT, workload activity, sign-off's macro power (``signoff run``, power)
+     - route-2
+   * - Static drop on VDD (estimate)
+     - 1.14%, 7.95 mV
+     - At ``u_estimate_a``, 82.6 mW at TT, limit 3%
+     - route-2
+   * - Static drop on VSS (estimate)
+     - 0.89%, 6.25 mV
+     - At ``u_delay_line``, limit 3%
+     - route-2
+
+The SRAM and register-file macros have a typical view only, so every figure that passes through them is an
+estimate. Their timing is derated by 10% in the constraints.
+
+Views
+-----
+
+``make views`` builds every view from the final database ``build/flow/6_final.odb`` into ``build/views/``, and
+fails if any view is missing, empty or lacks the arcs listed below. Run it after ``make gds``. It takes about
+7 minutes, two OpenROAD sessions at a time on 4 threads each. Each written text view begins with a line that
+says it is generated and by what.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - File
+     - What it is
+     - Corner and mode
+   * - ``lugano_cal.gds``
+     - The layout stream, a copy of ``build/flow/6_final.gds``. The macros' cells are empty, because the kit has
+       no drawn view of them, so merge their layouts at your level.
+     - \-
+   * - ``lugano_cal.lef``
+     - The abstract, written by OpenROAD's ``write_abstract_lef -bloat_occupied_layers``. The signal pins are on
+       M4 (west and east) and M5 (south), VDD and VSS are the M9 straps, and one obstruction covers the whole
+       block on every layer from M1 to M9 (and on the threshold-voltage implant layers). Route over the block on
+       no layer.
+     - \-
+   * - ``lugano_cal_func_SS.lib``, ``_TT`` and ``_FF``, ``lugano_cal_shift_SS.lib``, ``_TT`` and ``_FF``
+     - Timing models written by ``write_timing_model`` from the routed database and its extracted SPEF with
+       propagated clocks, each in a session with only its corner's libraries loaded
+     - The mode in the name at SS (0.63 V, 100 C), TT or FF
+   * - ``lugano_cal.v``, ``lugano_cal_power.v``
+     - The netlist of the final layout, without and with the VDD and VSS pins. Both hold the fill, decap and tap
+       cells.
+     - \-
+   * - ``lugano_cal.spef``
+     - The extracted parasitics of the final layout. The kit has one set of extraction rules, so this one file
+       serves every corner.
+     - Every corner
+   * - ``lugano_cal_func.sdc``, ``lugano_cal_shift.sdc``
+     - The block's constraints of each mode written out by OpenSTA's ``write_sdc`` after reading the mode's SDC on
+       the final database with propagated clocks. Every clock, port delay and exception is a plain command in ps
+       and fF, with no ``source``, procedure or variable. The port delays name the register nearest the mean
+       clock arrival at SS and FF with ``-reference_pin``.
+     - The mode in the name
+
+Each timing model holds pin capacitance on every port and these arcs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Arcs in both modes (route-2)
+   * - ``tap_valid``, ``tap_addr``
+     - Setup and hold on the rising edge of ``clk_core``
+   * - ``tap_ready``, ``tap_rvalid``, ``tap_rdata``
+     - Output delay from the rising edge of ``clk_core``
+   * - ``reg_req``
+     - Setup and hold on the rising edge of ``reg_clk``
+   * - ``reg_we``, ``reg_addr``, ``reg_wdata[15:0]``
+     - Setup on ``clk_core`` under their 5 ns maximum delay, and no hold, as the constraints give
+   * - ``reg_ack``, ``reg_rdata``
+     - Output delay from the rising edge of ``reg_clk``, on the 22 read data bits that a register can set
+   * - ``rx_data``, ``rx_frame``
+     - Setup and hold on both edges of ``rx_clk``
+   * - ``tx_data``, ``tx_clk``
+     - Output delay from the rising edge of ``clk_core``
+   * - ``scan_in``, ``scan_out``
+     - Setup, hold and output delay on each chain's clock, with ``scan_in[8]`` on the falling edge of ``rx_clk``
+   * - ``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``
+     - Setup on their domain's clock under their maximum delay
+   * - ``clk_core``, ``rx_clk``, ``reg_clk``
+     - Minimum and maximum clock tree path, which your tree builder takes as the block's insertion
+
+``tx_clk`` is an output arc from ``clk_core`` in the models and not a generated clock, so create the clock at your
+level as described above. The models leave out the drivers and loads of the block's SDC (a BUFx4 driver on every
+input, 5 fF on every port and 10 fF on the link ports), so that your own drivers and wires count once. The SDC
+files keep them for timing the block alone. ``reg_wdata[31:16]`` reach no register, ``reg_rdata`` bits that every
+register holds at 0 are tied, and ``test_mode`` and ``scan_en`` are held constant in each mode, so those ports have
+no arc. VDD and VSS appear in the models as inputs without arcs.
+
+Every port arc begins or ends at a register and none passes through a macro. Paths inside the block through the
+macros rest on their typical views and are estimates.
+
+Scan
+----
+
+The block has ten scan chains of SDFHx1 flip-flops, stitched by placement. Chains 0 to 7 hold the ``clk_core``
+flip-flops, chain 8 the ``rx_clk`` flip-flops with the falling-edge ones first, and chain 9 the ``reg_clk``
+flip-flops. SDFHx1 has only a QN output, so a chain marked as inverting returns the complement of the bits that you
+shift in. The table is generated by ``scripts/pin_table.py`` from the same run's ``build/flow/scan_chains.json``.
+
+.. include:: scan_chains.inc
+
+In mode ``shift`` every clock runs at 10 ns (``tx_clk`` at 20 ns), ``scan_en`` and ``test_mode`` are held at 1, so
+every flip-flop shifts, every clock gate is open and the reset pins bypass their synchronizers. Each scan input and
+output has 4 ns outside its chain's clock, counted from the mean arrival at the block's registers, and
+``scan_in[8]`` counts from the falling edge of ``rx_clk``. Change a reset pin only with the clocks stopped, since in
+shift the reset pins reach only the synchronizers' asynchronous pins, bound to one shift period. ``make scan-flush``
+passed a pattern through all ten chains of the route-2 netlist.
+
+Known limits
+------------
+
+- Several margins of route-2 are thin, among them ``clk_core`` skew 79.2 ps against 80, setup 5.8 ps at SS, the
+  ``tx_clk`` pin at 406.5 ps against 420, and the receive port skew 47.4 ps against 50 at SS. The coming run can
+  miss any of them.
+- The macros have a typical view only. Their power and every path through them are estimates, and sign-off's drop
+  analysis takes more macro power (66.6 mW) than the specification assumes (36 mW).
+- The macros' cells are empty in the GDS.
+- The power grid puts thin M7 straps under the M8 and M9 mesh, so some supply metal lies on M7, a signal layer.
+- The ``scan_en`` tree is a chain of 35 buffer levels. Its slew passes and shift runs at 100 MHz, but it is not
+  balanced.
+- The timing models list VDD and VSS as signal inputs without arcs.
