@@ -7,6 +7,7 @@ PYTHON := python3
 CHECK_ODB := build/flow/5_place.odb
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: ci signoff signoff-run bench mutants coverage early cases unit
 
@@ -19,15 +20,18 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) cell-share
 
-# Sign-off: the flow from the committed files to GDS, the whole signoff run and the project's own checks
+# Sign-off: the flow from the committed files to GDS, the whole signoff run, the project's own checks and the views
 # The block is one flat level, so this run is the run at every level. The checks run three at a time and
-# each runs even when another fails; the target fails if any of them did. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# each runs even when another fails; the views follow them. The target fails if any of them did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan cell-share reset-sim clock-report gating-depth power-ratio scan-flush rx-latency
 signoff: $(FLOW_DIR)/6_final.gds
+	@status=0; \
 	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target signoff-run $(OWN_CHECKS) \
-	  CHECK_ODB=$(FINAL_ODB)
+	  CHECK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full
