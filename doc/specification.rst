@@ -733,6 +733,14 @@ first) and chain 9 the reg_clk flip-flops. The chains are stitched by placement 
 100 MHz. SDFHx1 has only a QN output, so the polarity of each chain is recorded with it. No chain ends on the first
 stage of a synchronizer. The scan ports exist in the RTL, with ``scan_out`` tied low until insertion.
 
+Within a chain the flip-flops behind one clock gate stay together, ordered by location, and the groups follow each
+other west to east. Flip-flops behind different gates see different clock insertion delays, and a shift hop has no
+logic to absorb the difference, so a hop crosses from one gate's branch to another only where a group ends.
+
+The case analysis that holds ``scan_en`` low in function also hides it from repair, so placement builds its tree by
+location: 24 scan enable pins to each leaf buffer and 8 buffers to each buffer above, up to one root buffer that the
+port drives.
+
 Timing budgets
 --------------
 

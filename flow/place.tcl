@@ -61,15 +61,87 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Split scan enable loads by location into clusters of at most limit loads
+# Each cut halves the cluster count along the longer side of the loads' box, so the clusters come out
+# about equal in size and compact. A load is {term x y}.
+proc scan_enable_clusters {loads limit} {
+  set count [llength $loads]
+  set parts [expr {($count + $limit - 1) / $limit}]
+  if {$parts <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set cut [expr {$count * ($parts / 2) / $parts}]
+  return [concat [scan_enable_clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+            [scan_enable_clusters [lrange $sorted $cut end] $limit]]
+}
+
 # Build the scan enable's buffer tree
-# Case analysis holds scan_en and test_mode low in function, and port buffering and repair skip a net
-# held constant, which left scan_en driving its 7,152 scan enable pins with no buffer. Freed from the
-# case for a second repair, it gets a tree with a margin on slew and capacitance, since its slew is
-# checked in both modes; the case is set again for timing repair.
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
+# Case analysis holds scan_en low in function, and port buffering and repair skip a net held constant,
+# which leaves scan_en driving its 7,151 scan enable pins with no buffer. repair_design with the case
+# lifted made a chain of 35 buffer levels, so the tree is built here instead: the pins are clustered by
+# location, 24 to a BUFx6f at the cluster's center, and the buffers 8 to a BUFx12f, up to one root
+# buffer that the port drives. Its slew is checked in both modes. Wire across the block, not load,
+# sets the slew of the upper levels, which is why they take the stronger cell.
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# Collect the scan enable pins with their centers
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads {}
+foreach term [$enable_net getITerms] {
+  set box [[$term getInst] getBBox]
+  lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pin_count [llength $loads]
+
+# Cluster level by level, with a buffer and a net for each cluster, until one buffer is left
+set limit 24
+set enable_master $leaf_master
+set level 0
+while {[llength $loads] > 1} {
+  incr level
+  set drivers {}
+  foreach cluster [scan_enable_clusters $loads $limit] {
+    set name scan_enable_${level}_[llength $drivers]
+    set buffer [odb::dbInst_create $block $enable_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach load $cluster {
+      lassign $load term load_x load_y
+      $term disconnect
+      $term connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list [$buffer findITerm A] $x $y]
+  }
+  puts "Scan enable: level $level, [llength $drivers] buffers driving [llength $loads] loads"
+  set loads $drivers
+  set limit 8
+  set enable_master $upper_master
+}
+
+# Drive the root buffer from the port
+[lindex $loads 0 0] connect $enable_net
+puts "Scan enable: $pin_count pins under $level buffer levels"
+
+# Repair test_mode's nets with the case lifted
+# Its case also hid it from the first repair. scan_en keeps its case, so repair leaves its tree alone.
+set test_mode [get_ports test_mode]
+unset_case_analysis $test_mode
 repair_design -slew_margin 30 -cap_margin 30
-set_case_analysis 0 $test_controls
+set_case_analysis 0 $test_mode
 
 # Legalize
 detailed_placement
