@@ -131,13 +131,43 @@ module solver #(
 
   assign slot_end = phase[PERIOD-1];
 
+  // Drive each group of loads from its own copy of phase, so that no phase bit carries
+  // the whole solver's fanout. A copy feeds back on itself, which keeps synthesis from
+  // merging it with phase. Sequencing and tags use phase itself.
+  logic [PERIOD-1:0] phase_a_word;
+  logic [PERIOD-1:0] phase_b_word;
+  logic [PERIOD-1:0] phase_operand;
+  logic [PERIOD-1:0] phase_product;
+  logic [PERIOD-1:0] phase_sum_real;
+  logic [PERIOD-1:0] phase_sum_imaginary;
+  logic [PERIOD-1:0] phase_result;
+
   always_ff @(posedge gclk) begin
     if (reset_q) begin
-      phase <= PERIOD'(1);
+      phase               <= PERIOD'(1);
+      phase_a_word        <= PERIOD'(1);
+      phase_b_word        <= PERIOD'(1);
+      phase_operand       <= PERIOD'(1);
+      phase_product       <= PERIOD'(1);
+      phase_sum_real      <= PERIOD'(1);
+      phase_sum_imaginary <= PERIOD'(1);
+      phase_result        <= PERIOD'(1);
     end else begin
-      phase <= {phase[PERIOD-2:0], phase[PERIOD-1]};
+      phase               <= {phase[PERIOD-2:0], phase[PERIOD-1]};
+      phase_a_word        <= {phase_a_word[PERIOD-2:0], phase_a_word[PERIOD-1]};
+      phase_b_word        <= {phase_b_word[PERIOD-2:0], phase_b_word[PERIOD-1]};
+      phase_operand       <= {phase_operand[PERIOD-2:0], phase_operand[PERIOD-1]};
+      phase_product       <= {phase_product[PERIOD-2:0], phase_product[PERIOD-1]};
+      phase_sum_real      <= {phase_sum_real[PERIOD-2:0], phase_sum_real[PERIOD-1]};
+      phase_sum_imaginary <= {phase_sum_imaginary[PERIOD-2:0], phase_sum_imaginary[PERIOD-1]};
+      phase_result        <= {phase_result[PERIOD-2:0], phase_result[PERIOD-1]};
     end
   end
+
+  // Check every copy against phase
+  assert property (@(posedge clk) disable iff (reset_q)
+    {phase_a_word, phase_b_word, phase_operand, phase_product, phase_sum_real, phase_sum_imaginary, phase_result} == {7{phase}})
+    else $error("solver: a copy of phase differs from phase");
 
   // Sequencer states
   typedef enum logic [2:0] {
@@ -560,13 +590,13 @@ module solver #(
   logic [2:0] b_exponent [4];
 
   always_ff @(posedge gclk) begin
-    if (phase[(A_LOAD - 1) % PERIOD]) begin
+    if (phase_a_word[(A_LOAD - 1) % PERIOD]) begin
       for (int d = 0; d < 4; d++) begin
         a_word[d]     <= a_next[d];
         a_exponent[d] <= a_pairs[d] ? a_next[d][38:36] : 3'd0;
       end
     end
-    if (phase[(B_LOAD - 1) % PERIOD]) begin
+    if (phase_b_word[(B_LOAD - 1) % PERIOD]) begin
       for (int d = 0; d < 4; d++) begin
         b_word[d]     <= b_next[d];
         b_exponent[d] <= b_pairs[d] ? b_next[d][38:36] : 3'd0;
@@ -608,10 +638,10 @@ module solver #(
   logic [24:0] b_significance;
 
   always_ff @(posedge gclk) begin
-    if (phase[A_LOAD % PERIOD]) begin
+    if (phase_a_word[A_LOAD % PERIOD]) begin
       a_significance <= a_spread;
     end
-    if (phase[B_LOAD % PERIOD]) begin
+    if (phase_b_word[B_LOAD % PERIOD]) begin
       b_significance <= b_spread;
     end
   end
@@ -660,7 +690,7 @@ module solver #(
   end
 
   always_ff @(posedge gclk) begin
-    if (phase[(COMMON_LOAD - 1) % PERIOD]) begin
+    if (phase_product[(COMMON_LOAD - 1) % PERIOD]) begin
       common <= (a_largest_exponent > b_largest_exponent) ? a_largest_exponent : b_largest_exponent;
     end
   end
@@ -686,7 +716,7 @@ module solver #(
       square_word[u] = '0;
     end
     for (int d = 0; d < 4; d++) begin
-      if (phase[(3 + square_phase(d)) % PERIOD]) begin
+      if (phase_operand[(3 + square_phase(d)) % PERIOD]) begin
         square_word[square_unit(d)]       = a_word[d];
         square_considered[square_unit(d)] = tag_pairs[(3 + square_phase(d)) / PERIOD][d];
       end
@@ -712,7 +742,7 @@ module solver #(
   logic        weak_found;
 
   always_comb begin
-    denominator_sum = phase[7 % PERIOD] ? '0 : denominator;
+    denominator_sum = phase_result[7 % PERIOD] ? '0 : denominator;
     for (int u = 0; u < UNITS; u++) begin
       denominator_sum = denominator_sum + 38'(square_term[u]);
     end
@@ -799,7 +829,7 @@ module solver #(
       conjugate    = 1'b0;
       exponent_sum = '0;
       for (int d = 0; d < 4; d++) begin
-        if (pair_pipe(d) == j && phase[(4 + pair_phase(d)) % PERIOD]) begin
+        if (pair_pipe(d) == j && phase_operand[(4 + pair_phase(d)) % PERIOD]) begin
           x_re         = a_word[d][35:18];
           x_im         = a_word[d][17:0];
           y_re         = b_word[d][35:18];
@@ -807,7 +837,7 @@ module solver #(
           conjugate    = 1'b1;
           exponent_sum = 4'(a_word[d][38:36]) + 4'(b_word[d][38:36]);
         end
-        if (neighbor_pipe(d) == j && phase[(4 + neighbor_phase(d)) % PERIOD]) begin
+        if (neighbor_pipe(d) == j && phase_operand[(4 + neighbor_phase(d)) % PERIOD]) begin
           x_re = pair_product[d][35:18];
           x_im = pair_product[d][17:0];
           y_re = neighbor[d][35:18];
@@ -872,7 +902,7 @@ module solver #(
 
   always_ff @(posedge gclk) begin
     for (int d = 0; d < 4; d++) begin
-      if (phase[(8 + pair_phase(d)) % PERIOD]) begin
+      if (phase_product[(8 + pair_phase(d)) % PERIOD]) begin
         pair_product[d] <= {round_pair(windowed_re[pair_pipe(d)], windowed_exact[pair_pipe(d)]),
                             round_pair(windowed_im[pair_pipe(d)], windowed_exact[pair_pipe(d)])};
       end
@@ -891,9 +921,12 @@ module solver #(
       sum_term_im[j] = '0;
     end
     for (int d = 0; d < 4; d++) begin
-      if (phase[(7 + neighbor_phase(d)) % PERIOD]
+      if (phase_sum_real[(7 + neighbor_phase(d)) % PERIOD]
           && tag_usable[(7 + DELAY + neighbor_phase(d)) / PERIOD][d]) begin
         sum_term_re[neighbor_pipe(d)] = 39'($signed(pipe_re[neighbor_pipe(d)]));
+      end
+      if (phase_sum_imaginary[(7 + neighbor_phase(d)) % PERIOD]
+          && tag_usable[(7 + DELAY + neighbor_phase(d)) / PERIOD][d]) begin
         sum_term_im[neighbor_pipe(d)] = 39'($signed(pipe_im[neighbor_pipe(d)]));
       end
     end
@@ -905,8 +938,8 @@ module solver #(
   logic [38:0] sum_next_im;
 
   always_comb begin
-    sum_next_re = phase[(7 + NEIGHBOR_FIRST) % PERIOD] ? '0 : sum_re;
-    sum_next_im = phase[(7 + NEIGHBOR_FIRST) % PERIOD] ? '0 : sum_im;
+    sum_next_re = phase_sum_real[(7 + NEIGHBOR_FIRST) % PERIOD] ? '0 : sum_re;
+    sum_next_im = phase_sum_imaginary[(7 + NEIGHBOR_FIRST) % PERIOD] ? '0 : sum_im;
     for (int j = 0; j < SOLVER_PIPES; j++) begin
       sum_next_re = sum_next_re + sum_term_re[j];
       sum_next_im = sum_next_im + sum_term_im[j];
@@ -924,8 +957,8 @@ module solver #(
 
   reciprocal u_reciprocal (
     .clk         (gclk),
-    .load        (phase[(INVERSE_LOAD - 1) % PERIOD]),
-    .hold        (phase[(INVERSE_HOLD - 1) % PERIOD]),
+    .load        (phase_result[(INVERSE_LOAD - 1) % PERIOD]),
+    .hold        (phase_result[(INVERSE_HOLD - 1) % PERIOD]),
     .denominator (denominator),
     .nonzero     (solvable),
     .inverse     (inverse),
@@ -938,7 +971,7 @@ module solver #(
 
   solver_quotient u_quotient (
     .clk           (gclk),
-    .load          (phase[QUOTIENT_LOAD % PERIOD]),
+    .load          (phase_result[QUOTIENT_LOAD % PERIOD]),
     .sum_re        (sum_re),
     .sum_im        (sum_im),
     .inverse       (inverse),
@@ -952,7 +985,7 @@ module solver #(
   logic [35:0] old_estimate;
 
   always_ff @(posedge gclk) begin
-    if (phase[(OLD_LOAD - 1) % PERIOD]) begin
+    if (phase_result[(OLD_LOAD - 1) % PERIOD]) begin
       old_estimate <= read_data[35:0];
     end
   end
