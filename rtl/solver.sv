@@ -164,10 +164,14 @@ module solver #(
     end
   end
 
-  // Check every copy against phase
-  assert property (@(posedge clk) disable iff (reset_q)
-    {phase_a_word, phase_b_word, phase_operand, phase_product, phase_sum_real, phase_sum_imaginary, phase_result} == {7{phase}})
-    else $error("solver: a copy of phase differs from phase");
+  // Check every copy against phase once out of reset. The case inequality lets the
+  // check wait while reset_q is still unknown in a four-state simulation.
+  always @(posedge clk) begin
+    assert (reset_q !== 1'b0
+            || {phase_a_word, phase_b_word, phase_operand, phase_product,
+                phase_sum_real, phase_sum_imaginary, phase_result} == {7{phase}})
+      else $error("solver: a copy of phase differs from phase");
+  end
 
   // Sequencer states
   typedef enum logic [2:0] {
