@@ -2,7 +2,8 @@ Lugano-CAL design review
 ========================
 
 Rows R1 to R13 are the faults found when concrete cases were worked through the plan before any design work, and
-rows S1 to S4 were found later by reading the plan. Every adopted fix is part of the specification.
+rows S1 to S4 were found later by reading the plan. Every adopted fix is part of the specification. Row F1 is an RTL
+change after the freeze, and it gives the report line that is its reason.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +147,13 @@ rows S1 to S4 were found later by reading the plan. Every adopted fix is part of
        Elements never reached keep 0, their taps are 0, and UNCONNECTED is set.
      - Testbench run weak (elements cut off from element 0) and the solver's unit test (missing, weak and zero
        pairs, unconnected elements)
+   * - F1
+     - Sign-off of route-2 read its worst setup path at 5.8 ps at SS, from ``u_solver.phase[3]$_SDFF_PP0_/QN`` to
+       ``u_solver.b_word[2][34]$_DFFE_PP_/D`` (route-2 record, Worst paths of each mode and corner). That bit of
+       the solver's slot phase reached 895 cell inputs in the synthesized netlist, through buffers up to 15 deep.
+     - medium
+     - Seven copies of ``phase``, one for each group of loads, rotate and reset exactly as ``phase`` does, and
+       ``phase`` itself keeps the sequencing and the tags. No function changes.
+     - An assertion in the solver that every copy equals ``phase`` in every cycle after reset, active in every
+       testbench run, the solver's unit test and the reset simulation. Fanout and buffer depth of each copy in the
+       phase copies record.

@@ -75,6 +75,14 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - 0
      - 16,418 markers after the first iteration, none after the eighteenth
      - 288.20 x 170.91 um, 53.6%, 61,994 cells
+   * - phase-copies
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - 53,270 synthesized cells
 
 The route-2 row reads sign-off's own timing of the final database, one corner a session on its extraction.
 ``runs/signoff.csv`` holds the figures of route-2's sign-off, written by ``signoff run --record`` through
@@ -84,4 +92,4 @@ Records: first synthesis and sizing, placement with scan enable free, placement 
 (``placement.rst``); the three clock trees (``clock_tree.rst``); global and detailed routing of route-1
 (``route.rst``); the sign-off checks of route-1 (``signoff_route1.rst``); the changes, ECO and sign-off of route-2
 (``route2.rst``); the mutant check (``mutants.rst``); each own
-check on a bad input (``checks.rst``).
+check on a bad input (``checks.rst``); the copies of the solver's slot phase after route-2 (``phase_copies.rst``).

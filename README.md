@@ -16,10 +16,11 @@ grey). `runs/route_gds.png` shows every layer of its GDS.
 
 The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on run route-2 ended `SIGNOFF PASS lugano_cal:
 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own script in the same run
-passed. The flow built route-2 from the floorplan as committed in `6414a76` (synthesis was unchanged), and later
-commits touch only the records. The record of that run is `runs/signoff.csv` (written by `signoff run --record`)
-and `runs/route2.rst`. `lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
-No check is pending, waived or skipped; antenna is not applicable because the kit has no antenna rules.
+passed. The flow built route-2 from the floorplan as committed in `6414a76` (synthesis was unchanged). Later
+commits have not been through the flow, and `2d224b1` among them changes the RTL (see RTL freeze). The record of
+that run is `runs/signoff.csv` (written by `signoff run --record`) and `runs/route2.rst`. `lugano_cal` is one flat
+level, so the `signoff run` on it is the run at every level. No check is pending, waived or skipped; antenna is not
+applicable because the kit has no antenna rules.
 
 ## Targets and results
 
@@ -82,8 +83,15 @@ the register files' own M7 straps.
 
 ## RTL freeze
 
-The RTL is frozen at commit `a7a36fa`, the last change to `rtl/`, on which this first full pass was run. From then on
-an RTL change needs a reason from a report, a review or a failing test, recorded in `runs/` or in the design review.
+The RTL was frozen at commit `a7a36fa`, on which the first full pass, route-2 included, was run. From then on an RTL
+change needs a reason from a report, a review or a failing test, recorded in `runs/` or in the design review.
+
+The RTL changed at commit `2d224b1`, with its check in `261afdc`. Route-2's worst setup path (5.8 ps at SS) started
+at the solver's slot phase, one bit of which drove 895 inputs through a buffer chain 15 deep, so the solver now holds
+seven copies of `phase`, one for each group of loads, with no change of function (design review row F1,
+`runs/phase_copies.rst`). The change passed the bench, coverage, mutants, unit tests and reset simulation and was
+synthesized, but it has not been through the layout flow, so the layout figures above are still those of route-2 on
+the RTL of `a7a36fa`.
 
 ## Tools
 
