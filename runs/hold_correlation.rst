@@ -13,7 +13,8 @@ Every session reads the final database of route-2 (``6_final.odb``, a copy, so t
 run) and sets itself up with ``flow/load.tcl`` and ``flow/transmit.tcl`` as the stages do, with the clock tree built,
 so the cells are exactly those that sign-off timed. ``scripts/hold_correlation.tcl`` writes the worst slack of every
 endpoint: hold at each loaded corner and setup at the slow one. ``scripts/hold_correlation.py`` runs six sessions (four
-threads each, three at a time) and matches the endpoints to sign-off's slacks of the same database::
+threads each, three at a time) and matches the endpoints to sign-off's slacks of the same database. It ran on a
+copy of route-2's database, route-2's SPEF and route-2's full sign-off folder, as in::
 
     python3 scripts/hold_correlation.py --database build/hold_correlation/final_copy.odb \
         --spef build/flow/6_final.spef --signoff build/signoff/full --work build/hold_correlation
@@ -372,6 +373,7 @@ What was not run
 
 The flow was not run again with the new margins, so the number of hold buffers that they save and sign-off's result
 with them are not known. The correlation is taken on the final netlist, not on the netlists as they stood at each
-stage. Only the fast corner was compared for hold (the TT and SS corners and the shift-mode SDC were not set up in a
-flow session). The cause of the two-corner shift of the fast corner's clock arrival was not traced further than the
+stage. Hold was compared at the fast corner. The script also compares the worse of the two corners with sign-off's
+worst of FF and SS, which this record leaves out, and neither TT nor the shift-mode SDC was set up in a flow
+session. The cause of the two-corner shift of the fast corner's clock arrival was not traced further than the
 path above.
