@@ -24,8 +24,10 @@ report_tns -max >> $report
 report_worst_slack -min >> $report
 
 # Repair setup, then hold with a margin, and legalize
+# The margin covers the 99.9th percentile of how much these placement parasitics overstate hold slack
+# against sign-off's extracted figure, 11.8 ps over route-2's final netlist, and 2 ps to spare.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 14
 detailed_placement
 check_placement -verbose
 global_connect

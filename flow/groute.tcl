@@ -33,7 +33,12 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 20
+
+# Repair hold with the margin that global-route parasitics need
+# They overstate hold slack against sign-off's extracted figure by up to 11.7 ps at the 99.9th percentile
+# over route-2's final netlist, so an endpoint repaired to 14 ps keeps 2 ps at sign-off. Route-2's 20 ps
+# put 3,616 of its 4,436 buffers on scan hops between flip-flops behind one clock gate.
+repair_timing -hold -hold_margin 14
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
