@@ -719,11 +719,106 @@ row and track grid.
 Each link's clock pin sits in the middle of its group so that the lane wires are short and alike. The edges carry
 22 (west), 130 (east) and 24 (south) pins. The pin order of both links is a hand-off deliverable.
 
-The power grid has M1 and M2 rails, thin M7 straps every 7.2 um a net with vias stacked down to the rails, and an
-M8 and M9 mesh every 5.4 um (M8) and 10.8 um (M9) a net. Macro grids join the macros' M4 pins to the M7 straps; the
-64x64 register files, 8.36 um wide, get M7 straps of their own every 2.4 um a net. The supply pins are the M9 straps,
-and signals use M2 to M7. Static drop must stay within 3% of the supply on each rail, with 6 mW for each 2048x39 macro and 2 mW for each
-64x64 macro added to the cells' power.
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, an M8 and M9 mesh, and M7 straps that join the two. M8 (0.8 um every 5.4 um a net)
+and M9 (1.6 um every 10.8 um a net) carry no signal, and the supply pins are the M9 straps. Signals use M2 to M7.
+Static drop must stay within 3% of the supply, 21 mV, on each rail, with 6 mW for each 2048x39 macro and 2 mW for
+each 64x64 macro added to the cells' power.
+
+The rails run east to west, like M8, so they need a north-south layer to reach the mesh. A stack from a rail
+straight up to M9 cannot pass an M8 strap of the other net, and each 0.8 um M8 strap covers three rails along
+their whole length. M8 straps 0.1 um wide between the rails let such stacks pass, but in a trial on the 297.1 um
+floorplan ``check_power_grid`` found every rail and bank pin below the M2 to M9 and M4 to M9 stacks unconnected. The rails therefore stack up to
+M7 straps (0.288 um), the only supply straps on a signal layer, and the M7 straps cross M8.
+
+.. list-table:: M7 supply straps
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Where
+     - Straps
+     - Why
+   * - Logic columns
+     - VDD every 14.4 um, VSS 3.6 um east of each
+     - Rails need a north-south layer under M8
+   * - 2048x39 banks
+     - The core straps that cross them
+     - Their M4 pins run east to west and need a crossing layer
+   * - 64x64 register files
+     - Their own, every 2.4 um a net
+     - 7.5 mW in 8.36 um, narrower than the M9 pitch
+
+Route-2 had a core strap pair every 7.2 um, and its detailed routing spent 1 h 42 min on 16,418 markers in M2 and
+M3 around the stacks from the rails. The pitch of the core straps trades those stacks against drop. A bank's M4
+pins span 20.23 um, so it lies under a strap of each net only if a net's straps are at most 19.9 um apart. A
+multiple of 2.4 um keeps every core strap over a register file on one of the file's straps of its own net.
+
+.. list-table:: Core strap pitch on route-2's placement, worst static drop per net
+   :header-rows: 1
+   :widths: 20 26 27 27
+
+   * - Pitch (um)
+     - Stacks from the rails
+     - VDD
+     - VSS
+   * - 7.2
+     - 15,260
+     - 7.7 mV (1.10%)
+     - 6.1 mV (0.87%)
+   * - 9.6
+     - 11,019
+     - 7.8 mV (1.12%)
+     - 12.4 mV (1.77%)
+   * - 14.4
+     - 7,662
+     - 14.1 mV (2.01%)
+     - 13.2 mV (1.89%)
+   * - 19.2
+     - 6,323
+     - 19.2 mV (2.74%)
+     - 12.4 mV (1.77%)
+
+The pitch is 14.4 um. It halves the stacks and leaves 7 mV of the 21 mV budget for a new placement, where 19.2 um
+would leave 1.8 mV. The 297.1 um floorplan has 8,040 stacks from the rails at 14.4 um against 15,576 at 7.2 um.
+Global routing of route-2's placement without pin access had no overflow with either pitch, and at 14.4 um M3,
+M5 and M7 had 4.6%, 5.2% and 4.7% more tracks after derating.
+
+.. list-table:: Static drop by part on route-2's placement (mV)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Part
+     - VDD, 7.2 um
+     - VDD, 14.4 um
+     - VSS, 7.2 um
+     - VSS, 14.4 um
+   * - Register files
+     - 7.7
+     - 7.7
+     - 6.1
+     - 6.1
+   * - Banks
+     - 1.1
+     - 2.1
+     - 1.3
+     - 2.6
+   * - Other cells
+     - 5.1
+     - 14.1
+     - 5.2
+     - 13.2
+
+The register files keep their own straps, so their drop does not change. The worst cells sit beside a macro, where
+the nearest strap of their net lies over the macro or its halo, so that their rails reach the mesh only at the next
+strap on the other side.
+
+The figures come from the grid comparison on route-2's final database. Its supply wires and every signal wire
+were removed, each grid was rebuilt with ``flow/pdn.tcl``, and ``analyze_power_grid`` ran with the sign-off run's
+power for each instance (82.6 mW), the platform's layer resistances (M8 0.336 and M9 0.356 ohm a square) and each
+net fed over all of its M9 straps. Route-2's own grid read 1.10% and 0.87% there, against sign-off's 1.14% and
+0.89%, which takes 0.401 ohm a square on M8 and M9.
 
 Scan
 ----

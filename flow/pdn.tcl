@@ -10,10 +10,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: M1 and M2 rails stacked up to M7 straps, M7, M8 and M9 in a mesh
+# Rail stacks straight up to M9 would need M8 straps no wider than 0.1 um between the rails, and
+# check_power_grid found those stacks unconnected, so the rails keep M7 straps, a pair every 14.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach layer {M7 M8 M9} {
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_power_to_ground - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
+foreach layer {M8 M9} {
   set width [set [string tolower $layer]_width]
   set pitch [set [string tolower $layer]_pitch]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
@@ -29,7 +33,7 @@ set macro_halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 define_pdn_grid -name memories -macro -cells $wide_macros -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch $stack_cut_pitch
 
-# The narrow register files get M7 straps of their own between the core's, three a net in place of one
+# The narrow register files get M7 straps of their own every 2.4 um a net, between the core's
 define_pdn_grid -name register_files -macro -cells $narrow_macros -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid register_files -layer M7 -width $m7_width -spacing [expr {$macro_m7_pitch / 2 - $m7_width}] \
   -pitch $macro_m7_pitch -offset $m7_offset

@@ -127,13 +127,16 @@ set pin_group_gap 4.8
 set solver_column 4
 
 # Power grid
-# M8 straps would stand in the way of a via stack from the rails to M9, so the rails stack up to thin
-# M7 straps instead, and M7, M8 and M9 cross in a mesh. Signals keep M7 between the M7 straps.
-# The macro grid stacks each macro's M4 pins up to the M7 straps that cross it: at 3.6 um between
-# VDD and VSS straps, every macro, the 8.36 um register files too, lies under both nets.
+# The rails run east-west like M8, whose 0.8 um straps each cover three rails, so the rails stack up to
+# north-south M7 straps instead, and M7, M8 and M9 cross in a mesh. M8 and M9 carry no signal.
+# Keep a net's core M7 straps 14.4 um apart, with VSS 3.6 um east of VDD. That halves the rail stacks of
+# route-2's 7.2 um and kept its static drop at 2.0%, where 19.2 um reached 2.7%. Every 2048x39 bank, whose
+# M4 pins span 20.23 um, lies under a strap of each net, and as a multiple of 2.4 um, every core strap
+# lies on a register file strap of its own net.
 set rail_width 0.018
 set m7_width 0.288
-set m7_pitch 7.2
+set m7_pitch 14.4
+set m7_power_to_ground 3.6
 set m7_offset 1.8
 set m8_width 0.800
 set m8_pitch 5.4
@@ -145,8 +148,7 @@ set m9_offset 5.4
 # Static drop: route-1, with M8 every 10.8 um and M9 every 21.6 um a net and one M7 strap a net over each
 # 8.36 um register file, dropped 3.9% (VDD) and 4.1% (VSS) at the register files, against 3%, about half
 # of it in their 18 single-cut stacks and the rest along the M7 strap and the M8 to the nearest M9. M8
-# and M9 carry no signal, so they now run at half that pitch, and the register files get M7 straps of
-# their own every 2.4 um a net, which keeps every core strap on a strap of its own net.
+# and M9 now run at half that pitch, and the register files get M7 straps of their own every 2.4 um a net.
 set macro_m7_pitch 2.4
 
 # Via arrays keep the cut pitch that V6 and V8 need, so no cut layer breaks its spacing rule
