@@ -819,6 +819,9 @@ were removed, each grid was rebuilt with ``flow/pdn.tcl``, and ``analyze_power_g
 power for each instance (82.6 mW), the platform's layer resistances (M8 0.336 and M9 0.356 ohm a square) and each
 net fed over all of its M9 straps. Route-2's own grid read 1.10% and 0.87% there, against sign-off's 1.14% and
 0.89%, which takes 0.401 ohm a square on M8 and M9.
+On the placement of the 297.1 um floorplan (``make place``, before the clock tree), with the same power for the
+54,565 instances that share a name with route-2's (77.3 mW), the worst drop was 1.01% (VDD) and 0.91% (VSS) at
+7.2 um, and 1.10% and 0.91% at 14.4 um.
 
 Scan
 ----
