@@ -14,13 +14,14 @@ The picture is the final database of run route-2 (channelizer red, solver blue, 
 pilot generator purple, sequencer and register port brown, tap port pink, macros dark grey, fill and decap light
 grey). `runs/route_gds.png` shows every layer of its GDS.
 
-The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on run route-2 ended `SIGNOFF PASS lugano_cal:
-28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own script in the same run
-passed. The flow built route-2 from the floorplan as committed in `6414a76` (synthesis was unchanged). Later
-commits have not been through the flow, and `2d224b1` among them changes the RTL (see RTL freeze). The record of
-that run is `runs/signoff.csv` (written by `signoff run --record`) and `runs/route2.rst`. `lugano_cal` is one flat
-level, so the `signoff run` on it is the run at every level. No check is pending, waived or skipped; antenna is not
-applicable because the kit has no antenna rules.
+The design is **not signed off**. Run route-2 ended `SIGNOFF PASS lugano_cal: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`, but it was made in a working tree, with synthesis reused and a stage stamp
+set back by hand, and its 288.2 um outline at 53.6% misses the limits that now hold the outline of the frozen design
+at 52% (die area 50,280 to 51,290 um2). Only a `make signoff` from a clean checkout signs the block off. Since
+route-2 the block is 297.1 um wide, the RTL has changed at `2d224b1` (see RTL freeze), and the flow has changed in
+the clock tree, the hold margins, the scan order and the `scan_en` tree, the power grid and the timing of the
+transmit lanes; the figures below are still route-2's unless a row says otherwise. `lugano_cal` is one flat level,
+so the `signoff run` on it is the run at every level.
 
 ## Targets and results
 
