@@ -15,6 +15,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Give the seven transmit flip-flops SLVT
+# The tx_clk pin sees the transmit branch's clock plus the flip-flop's clock-to-output and the pin buffer,
+# 406.5 ps at SS on route-2 against 420 ps. The SLVT flavor takes 13.4 ps off the clock-to-output there,
+# and all seven change together, so the pins stay aligned.
+set transmit_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(tx_clk|tx_data\\\[\d\\\])\$_DFF_P_$} [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster SDFHx1_ASAP7_75t_SL]
+    incr transmit_flops
+  }
+}
+if {$transmit_flops != 7} {
+  error "found $transmit_flops transmit flip-flops, not 7"
+}
+
 # Estimate clock wires on M5
 # The platform's default wire resistance is that of the lower layers; the trunks run on M5 and above.
 set_wire_rc -clock -layer M5
@@ -35,6 +50,23 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels \
   -repair_clock_nets
+
+# Move the root buffers of clk_core to its pin
+# The builder put the root at the registers' center, 125 um north of the pin on route-2, so that the
+# port's driver ran the longest wire of the tree: the root's input arrived at 57.8 ps with 113 ps of slew
+# at SS. At the pin, the root's own drive takes that wire.
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_count 0
+foreach term [[[$block findBTerm clk_core] getNet] getITerms] {
+  set inst [$term getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    error "clk_core drives [$inst getName] ([[$inst getMaster] getName]), not a root buffer"
+  }
+  $inst setLocation [$port_box xMin] [expr {2 * round($row_height * [$block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  incr root_count
+}
+puts "Clock: $root_count root buffers of clk_core moved to its pin"
 
 # Move each leaf buffer that lies far from its registers to their center
 # The free-running branch spans the die, and the builder left some of its leaf buffers over 100 um from
@@ -83,61 +115,14 @@ foreach net [$block getNets] {
 }
 puts "Clock: $moved leaf buffers moved to their registers"
 
-# Skip delay buffers ahead of a register's or macro's branch
-# Climb from the clock pin to the first delay buffer, connect the pin below it to the net ahead of the
-# nearest count buffers of the delay chain (all of them when count is 0, all but -count when count is
-# negative), and remove the buffers left without a load.
-proc skip_delay_buffers {pin_name {count 0}} {
-  set term [[ord::get_db_block] findITerm $pin_name]
-  if {$term eq "NULL"} {
-    error "no clock pin $pin_name"
-  }
-  while {1} {
-    set output [[$term getNet] getFirstOutput]
-    if {$output eq "NULL"} {
-      error "no delay buffer ahead of $pin_name"
-    }
-    set driver [$output getInst]
-    if {[string match delaybuf* [$driver getName]]} {
-      break
-    }
-    set term [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-  }
-  set chain {}
-  set net [$term getNet]
-  while {[set output [$net getFirstOutput]] ne "NULL" && [string match delaybuf* [[$output getInst] getName]]} {
-    lappend chain [$output getInst]
-    set net [[[$output getInst] findITerm A] getNet]
-  }
-  if {$count < 0} {
-    set count [expr {max(0, [llength $chain] + $count)}]
-  } elseif {$count == 0} {
-    set count [llength $chain]
-  }
-  set bypassed [lrange $chain 0 [expr {$count - 1}]]
-  if {![llength $bypassed]} {
-    puts "Clock: $pin_name keeps its [llength $chain] delay buffers"
-    return
-  }
-  $term disconnect
-  $term connect [[[lindex $bypassed end] findITerm A] getNet]
-  foreach buffer $bypassed {
-    set output [[$buffer findITerm Y] getNet]
-    if {[llength [$output getITerms]] > 1} {
-      break
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-  puts "Clock: $pin_name ahead of [llength $bypassed] of [llength $chain] delay buffers"
-}
+source flow/clock_chains.tcl
 
 # Clock the transmit branch and the receive capture registers early
 # The builder delays both to match the larger branches. The forwarded clock needs the transmit branch
 # early, so that the tx_clk pin stays within 420 ps. Skipping all five of the transmit branch's delay
 # buffers (route-1) put its registers 72 ps before the port registers' mean at SS, over the 50 ps of port
-# skew; skipping two of them (route-2) put them at 273 ps and the tx_clk pin at 406.5 ps.
-skip_delay_buffers {tx_clk$_DFF_P_/CLK} 2
+# skew; keeping three of them (route-2) put them at 273 ps, the earliest but the free-running branch.
+skip_delay_buffers {tx_clk$_DFF_P_/CLK} -3
 
 # Keep one delay buffer ahead of the receive capture registers
 # With all four skipped (route-2) they were clocked 47.4 ps before rx_clk's mean register at SS, against

@@ -10,6 +10,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 source flow/transmit.tcl
+source flow/trim.tcl
+estimate_parasitics -placement
 
 # Report the tree before repair
 set report $build_dir/reports/cts_timing.txt
