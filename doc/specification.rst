@@ -885,6 +885,48 @@ other, well inside the 120 ps at the pins.
 The receive and transmit budgets count from the clock at the pin. The tap and register budgets count from the mean
 clock arrival at the registers. The library set is LVT, RVT and SLVT, with at most 35% SLVT cells.
 
+clk_core tree
+~~~~~~~~~~~~~
+
+The tree has four parts, each an SLVT buffer or gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Part
+     - Cells and place
+     - Share of the 350 ps at SS (route-2, extracted)
+   * - Root
+     - Two BUFx12f, one for the register tree and one for the macros, at the ``clk_core`` pin on the south edge
+     - 58 ps to the root's input when the builder had put it 125 um north of the pin, about 15 ps at the pin
+   * - Trunk
+     - Two levels of BUFx12f and a BUFx8 ahead of each gate, with the builder's delay chains on the small branches
+     - 60 to 90 ps to the gates
+   * - Gates
+     - Thirteen ICGx4, one per enable, placed at their registers; the free-running gate is RVT
+     - about 20 ps
+   * - Leaves
+     - Clusters of up to 10 registers within 20 um, up to six levels of BUFx4 to BUFx12f under the channelizer's
+       and solver's gates (2,932 and 2,964 registers); each macro pin has a BUFx8 of its own
+     - 120 to 175 ps
+
+The channelizer's and solver's trees set the insertion delay: they are the deepest, and their registers spread over
+the west column, the solver column and channel B, up to 100 um from their gate. The builder balances the other
+branches to its own estimate of those two trees, which runs 20 to 60 ps above the timer's, so the flow trims each
+small branch's delay chain after the tree until it ends with them, and no more than 25 ps before them. A budget of
+350 ps therefore needs the two large trees to end by about 340 ps, which leaves 10 ps to spare.
+
+Skew is set by the spread inside the two large trees, about 30 ps extracted, and by the early branches. The
+transmit branch runs 55 ps ahead of the large trees on the placement estimate, so that the ``tx_clk`` pin stays near
+400 ps, and the leaves that end more than 55 ps before the large trees get one more buffer. That bounds skew at
+about 60 ps, 20 ps inside the 80 ps budget.
+
+The ``tx_clk`` pin sees the transmit flip-flops' clock plus about 50 ps of clock-to-output of the SLVT SDFHx1, the
+pin's inverter and buffer and about 20 ps of wire, so the transmit branch must end by about 300 ps for the pin to stay
+10 ps inside 420 ps. The free-running branch is RVT at its gate because its 107 registers were the earliest on
+route-2, 264 ps against a median of 310 ps.
+
 Verification
 ------------
 

@@ -83,6 +83,30 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - not routed
      - not routed
      - 53,270 synthesized cells
+   * - tree-6
+     - clock tree with repair
+     - +2.4 (clk_core, placement estimate)
+     - 0
+     - +8.2 after 1,439 hold buffers
+     - not routed
+     - not routed
+     - 297.1 x 170.91 um, route-2's netlist
+   * - tree-7
+     - stopped in global-route hold repair
+     - +2.4 after the tree
+     - 0
+     - +8.9 after 1,132 hold buffers; 4,453 endpoints under the 20 ps margin at global route
+     - 0
+     - not routed
+     - 297.1 x 170.91 um, chains stitched by clock gate, scan_en tree
+   * - tree-8
+     - clock tree with repair, nine tree variants
+     - +2.2 (placement estimate)
+     - 0
+     - +11.0 after 2,655 hold buffers (14 ps margin)
+     - not routed
+     - not routed
+     - 297.1 x 170.91 um, phase copies, grid with M7 every 14.4 um
 
 The route-2 row reads sign-off's own timing of the final database, one corner a session on its extraction.
 ``runs/signoff.csv`` holds the figures of route-2's sign-off, written by ``signoff run --record`` through
@@ -92,4 +116,6 @@ Records: first synthesis and sizing, placement with scan enable free, placement 
 (``placement.rst``); the three clock trees (``clock_tree.rst``); global and detailed routing of route-1
 (``route.rst``); the sign-off checks of route-1 (``signoff_route1.rst``); the changes, ECO and sign-off of route-2
 (``route2.rst``); the mutant check (``mutants.rst``); each own
-check on a bad input (``checks.rst``); the copies of the solver's slot phase after route-2 (``phase_copies.rst``).
+check on a bad input (``checks.rst``); the copies of the solver's slot phase after route-2 (``phase_copies.rst``);
+the flow's hold figures against sign-off's (``hold_correlation.rst``); the closure at the 52% outline, tree-6 to
+route-3 (``route3.rst``).

@@ -43,8 +43,6 @@ by `make signoff SIGNOFF_ARGS=--record` on its final database; the runs are desc
 | Receive lane skew | 30 ps over 13 lanes | 1.3 ps; every lane within 52.5 ps of the window's center (limit 140) | route-2, `make clock-report` |
 | Transmit pin skew | 40 ps over 7 pins | 31.1 ps at SS | route-2, `make clock-report` |
 | Receive pins to channelizer input | at most 7 cycles, constant in a run | 5.99 to 7.00 cycles over 16 `rx_clk` phases and with 20 ps jitter, constant in every run | `make rx-latency` |
-| `make views` | every hand-off view from the final database into `build/views/` (see `doc/integration.rst`); `make signoff` builds them too |
-| `make pin-tables RUN=name` | regenerates the link pin order and scan chain tables of `doc/integration.rst` from the final database |
 | Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | route-2, `make gating-depth` |
 | Idle power | at most 15% of full load | 12.37% (1.97 of 15.93 mW, TT, extracted parasitics) | route-2, `make power-ratio` |
 | Static IR drop | 3% per rail | 1.14% (VDD, 7.95 mV) and 0.89% (VSS, 6.25 mV), at the register files, 82.6 mW at TT | route-2, `signoff run` |
@@ -143,6 +141,8 @@ Other targets:
 | `make power-ratio` | idle over full-load standard-cell power from a gate-level simulation of the workload (about 20 minutes) |
 | `make scan-flush` | a pattern through every scan chain of the layout netlist in Verilator |
 | `make rx-latency` | receive latency from the pins to the channelizer over 16 `rx_clk` phases and with jitter (about 6 minutes) |
+| `make views` | every hand-off view from the final database into `build/views/` (see `doc/integration.rst`); `make signoff` builds them too |
+| `make pin-tables RUN=name` | regenerates the link pin order and scan chain tables of `doc/integration.rst` from the final database |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
 
