@@ -26,7 +26,7 @@ set margin [dict get $settings margin]
 set rounds 6
 
 set delay [dict get $settings delay]
-set report $build_dir/reports/eco_timing.txt
+set report [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "$build_dir/reports/eco_timing.txt"}]
 proc note {text} {
   global report pass
   set channel [open $report a]
@@ -134,6 +134,42 @@ proc guard_slack {inst} {
 report_pass "Before the $pass pass"
 
 set swaps {}
+
+# Speed up the drivers of nets whose slew comes within 20 ps of the 320 ps limit
+# Repair before routing met the limit on estimated wires, but on route-3's extracted wires one flip-flop's
+# output net, ten loads over 40 um, reached 335 ps at SS. A faster flavor of the driver drives the same
+# wire harder, so the wires stay as they are. The limit is tightened in this session only.
+if {$pass eq "setup"} {
+  set_max_transition 300 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-?[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_inst [$driver instance]] getName]
+      if {$inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  foreach name $drivers {
+    set db_inst [[ord::get_db_block] findInst $name]
+    set master [swapped_master [$db_inst getMaster]]
+    if {[$db_inst isDoNotTouch] || $master eq "NULL"} {
+      note "  slew: $name keeps [[$db_inst getMaster] getName]"
+      continue
+    }
+    lappend swaps "$name [[$db_inst getMaster] getName] -> [$master getName] (slew)"
+    replace_cell [get_cells $name] [$master getName]
+  }
+  note "slew: [llength $drivers] drivers of nets within 20 ps of the slew limit"
+  report_check_types -max_slew -violators >> $report
+  set_max_transition 320 [current_design]
+}
 set left {}
 for {set round 1} {$round <= $rounds} {incr round} {
   set pins [misses]

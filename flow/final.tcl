@@ -26,6 +26,7 @@ set ::env(EXTRACT_DB) $build_dir/6_final.odb
 set ::env(EXTRACT_SPEF) $build_dir/6_final.spef
 exec openroad -no_init -no_splash -exit -threads $threads flow/extract.tcl >@ stdout 2>@ stderr
 read_spef $build_dir/6_final.spef
+source flow/transmit.tcl
 set report $build_dir/reports/final_timing.txt
 set channel [open $report w]
 puts $channel "Final, extracted"

@@ -19,7 +19,7 @@ CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/trim.tcl flow/clock_chains.tcl flo
 GROUTE_INPUTS := flow/groute.tcl flow/transmit.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_1_cts.odb
 DROUTE_INPUTS := flow/droute.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_1_groute.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_pass.tcl flow/extract.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_2_route.odb
-FINAL_INPUTS := flow/final.tcl flow/extract.tcl flow/transmit_lanes.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_3_eco.odb
+FINAL_INPUTS := flow/final.tcl flow/extract.tcl flow/transmit.tcl flow/transmit_lanes.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_3_eco.odb
 GDS_INPUTS := $(FLOW_DIR)/6_final.def
 
 .PHONY: synth floorplan pdn scan place cts groute droute eco final gds check-floorplan FORCE

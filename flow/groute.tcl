@@ -26,7 +26,8 @@ report_tns -max >> $report
 report_worst_slack -min >> $report
 report_tns -min >> $report
 
-repair_design
+# Repair slew with a margin, since the routed wires come out a little longer than the global routes
+repair_design -slew_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
