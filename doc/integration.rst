@@ -8,9 +8,9 @@ edge, and takes its scan and test pins on its south edge. This document tells yo
 needs at its boundary and what its hand-off views contain. The behavior at the ports is defined in the interface
 specification, and how the block is built in the specification.
 
-The figures below come from run route-2, whose die is 288.198 um wide. The
-coming run widens the die to 297.1 um, so its pin coordinates, clock figures and power differ, and the tables are
-generated again from its database.
+The figures below come from run route-3, a ``make signoff`` from a clean checkout on the 297.1 x 170.91 um die.
+That run failed sign-off on the slew of one net (README, Status), so the block is not signed off, and the figures
+are those of the database that you would receive today.
 
 Link pins
 ---------
@@ -37,19 +37,19 @@ pins alike for each link's clock and lanes, because any skew between them comes 
    * - Link
      - What the pins need or give
      - Constraint
-     - Result (route-2, ``make clock-report`` and ``signoff run``)
+     - Result (route-3, ``make clock-report`` and ``signoff run``)
    * - Receive
      - ``rx_data`` and ``rx_frame`` valid at least 170 ps before and 170 ps after each ``rx_clk`` edge, both edges,
        ``rx_clk`` at 1.0 GHz
      - Input delay 330 ps maximum and 170 ps minimum against each ``rx_clk`` edge
-     - Lane skew 1.3 ps over the 13 lanes (limit 30), every lane within 52.5 ps of its window's center (limit
+     - Lane skew 2.3 ps over the 13 lanes (limit 30), every lane within 68.7 ps of its window's center (limit
        140)
    * - Transmit
      - Every ``tx_data`` pin switches within 120 ps of the ``tx_clk`` edge, both edges, ``tx_clk`` at 500 MHz
      - Output delay -120 ps maximum and 120 ps minimum against each ``tx_clk`` edge, timed from the edge of the
        lane's own launch
-     - Pin skew 31.1 ps over the 7 pins at SS (limit 40), output setup slack 86.4 ps (SS), output hold slack
-       62.2 ps (SS, func) and 22.6 ps (FF, shift)
+     - Pin skew 25.2 ps over the 7 pins at SS (limit 40), output setup slack 77.6 ps (SS), output hold slack
+       69.7 ps (SS, func) and 27.3 ps (FF, shift)
 
 The die samples each transmitted half-word about a quarter of the ``tx_clk`` period (500 ps) after its edge.
 
@@ -65,14 +65,14 @@ Clocks at the boundary
      - What you must provide or balance
    * - ``clk_core``
      - 1.000 ns
-     - From the converter PLL. Inside, the tree reaches the registers 343.5 ps after the pin at the latest at SS
-       (limit 350) and 221.4 ps at FF, with 79.2 ps of skew at SS (limit 80). The tap port's budgets count from
-       the mean arrival at the block's registers, 283.0 ps (SS), 217.4 ps (TT) and 183.3 ps (FF). Balance the
+     - From the converter PLL. Inside, the tree reaches the registers 346.0 ps after the pin at the latest at SS
+       (limit 350) and 243.5 ps at FF, with 60.6 ps of skew at SS (limit 80). The tap port's budgets count from
+       the mean arrival at the block's registers, 285.1 ps (SS), 225.2 ps (TT) and 194.4 ps (FF). Balance the
        registers of your tap read logic to the block's ``clk_core`` pin plus that mean.
    * - ``tx_clk``
      - 2.000 ns
      - An output. ``clk_core`` divided by 2 in a flip-flop beside the pin, toggling only while the pilot runs,
-       406.5 ps after ``clk_core`` at the pin at SS (limit 420), with the transmit flip-flops at 273.4 ps. Create
+       410.5 ps after ``clk_core`` at the pin at SS (limit 420), with the transmit flip-flops at 297.1 ps. Create
        it at your level as a generated clock on the block's pin, ``create_generated_clock -source`` your
        ``clk_core`` ``-divide_by 2``.
    * - ``rx_clk``
@@ -82,9 +82,9 @@ Clocks at the boundary
    * - ``reg_clk``
      - 10.000 ns
      - Asynchronous. The register port's budgets are 4 ns outside on inputs and outputs, counted from the mean
-       arrival at the block's registers, 55.7 ps at SS.
+       arrival at the block's registers, 57.3 ps at SS.
 
-Clock figures are from run route-2 (``make clock-report`` and ``signoff run``, sign-off's mean arrivals). Judge the
+Clock figures are from run route-3 (``make clock-report`` and ``signoff run``, sign-off's mean arrivals). Judge the
 forwarded clock with one corner loaded in a session. With several corners in one session, OpenSTA mixes their
 latencies on a generated clock.
 
@@ -125,7 +125,7 @@ Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10.8 um for each
-net (26 VDD and 27 VSS straps in route-2). Connect every strap. The drop figures below assume each strap is an ideal
+net (27 VDD and 27 VSS straps in route-3). Connect every strap. The drop figures below assume each strap is an ideal
 source. In a hierarchy the drops of the levels add, so your grid must hold the top's share of the 3% limit minus the
 block's own drop.
 
@@ -138,17 +138,17 @@ block's own drop.
      - Conditions
      - Run
    * - Standard-cell power at full load
-     - 15.93 mW
+     - 15.94 mW
      - TT, workload run of the testbench, extracted parasitics (``make power-ratio``)
-     - route-2
+     - route-3
    * - Standard-cell power at idle
-     - 1.97 mW
+     - 2.00 mW
      - TT, all clocks running, no run, no register access or tap request
-     - route-2
+     - route-3
    * - Idle over full load
-     - 12.37%
+     - 12.56%
      - Limit 15%
-     - route-2
+     - route-3
    * - Macro power as assumed by the specification (estimate)
      - 36 mW
      - 6 mW for each of five 2048x39 and 2 mW for each of three 64x64 macros
@@ -156,19 +156,19 @@ block's own drop.
    * - Macro power as sign-off's analysis takes it (estimate)
      - 66.6 mW
      - About 8.8 mW for each 2048x39 and 7.5 mW for each 64x64 macro, from their typical views
-     - route-2
+     - route-3
    * - Total at the workload (estimate)
      - 82.6 mW
      - TT, workload activity, sign-off's macro power (``signoff run``, power)
-     - route-2
+     - route-3
    * - Static drop on VDD (estimate)
-     - 1.14%, 7.95 mV
-     - At ``u_estimate_a``, 82.6 mW at TT, limit 3%
-     - route-2
+     - 2.05%, 14.4 mV
+     - At a clock delay buffer beside the ``clk_core`` pin (155.1, 0.5 um), 82.6 mW at TT, limit 3%
+     - route-3
    * - Static drop on VSS (estimate)
-     - 0.89%, 6.25 mV
-     - At ``u_delay_line``, limit 3%
-     - route-2
+     - 1.29%, 9.1 mV
+     - At a solver clock buffer (136.0, 28.4 um), limit 3%
+     - route-3
 
 The SRAM and register-file macros have a typical view only, so every figure that passes through them is an
 estimate. Their timing is derated by 10% in the constraints.
@@ -271,18 +271,18 @@ every flip-flop shifts, every clock gate is open and the reset pins bypass their
 output has 4 ns outside its chain's clock, counted from the mean arrival at the block's registers, and
 ``scan_in[8]`` counts from the falling edge of ``rx_clk``. Change a reset pin only with the clocks stopped, since in
 shift the reset pins reach only the synchronizers' asynchronous pins, bound to one shift period. ``make scan-flush``
-passed a pattern through all ten chains of the route-2 netlist.
+passed a pattern through all ten chains of the route-3 netlist.
 
 Known limits
 ------------
 
-- Several margins of route-2 are thin, among them ``clk_core`` skew 79.2 ps against 80, setup 5.8 ps at SS, the
-  ``tx_clk`` pin at 406.5 ps against 420, and the receive port skew 47.4 ps against 50 at SS. The coming run can
-  miss any of them.
+- The block is not signed off: on route-3 one flip-flop output net reached 334.9 ps of slew at SS against 320 ps.
+  The flow now mends such nets, which a new run must confirm.
+- Margins are thin in places on route-3: ``clk_core`` insertion 346.0 ps against 350, the ``tx_clk`` pin at 410.5
+  ps against 420, hold 3.3 ps at FF.
 - The macros have a typical view only. Their power and every path through them are estimates, and sign-off's drop
   analysis takes more macro power (66.6 mW) than the specification assumes (36 mW).
 - The macros' cells are empty in the GDS.
-- The power grid puts thin M7 straps under the M8 and M9 mesh, so some supply metal lies on M7, a signal layer.
-- The ``scan_en`` tree is a chain of 35 buffer levels. Its slew passes and shift runs at 100 MHz, but it is not
-  balanced.
+- The power grid puts M7 straps, a pair every 14.4 um, under the M8 and M9 mesh, so some supply metal lies on M7, a
+  signal layer.
 - The timing models list VDD and VSS as signal inputs without arcs.

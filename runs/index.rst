@@ -107,9 +107,17 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - not routed
      - not routed
      - 297.1 x 170.91 um, phase copies, grid with M7 every 14.4 um
+   * - route-3
+     - GDS, whole sign-off from a clean checkout
+     - +9.9 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 15,460 markers after the first pass, none after the nineteenth; sign-off failed on one net's slew
+     - 297.1 x 170.91 um, 51.4%, 58,560 cells
 
-The route-2 row reads sign-off's own timing of the final database, one corner a session on its extraction.
-``runs/signoff.csv`` holds the figures of route-2's sign-off, written by ``signoff run --record`` through
+The route-2 and route-3 rows read sign-off's own timing of the final database, one corner a session on its
+extraction. ``runs/signoff.csv`` holds the figures of route-3's sign-off, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.
 
 Records: first synthesis and sizing, placement with scan enable free, placement at one pipeline

@@ -206,3 +206,105 @@ routing spent 1 h 42 min, with 16,418 markers after the first iteration on M2 an
 from the rails straight to M9 failed ``check_power_grid``, so the rails keep M7 straps, now every 14.4 um
 (specification, Power grid). On route-2's placement, with sign-off's instance power, that halves the rail stacks to
 7,662 and raises the worst drop from 1.10% to 2.01% (VDD) and from 0.87% to 1.89% (VSS), against 3%.
+
+Route-3, from a clean checkout
+------------------------------
+
+Route-3 ran ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``ef4ba19``, 8 threads, from an empty
+``build/``, from synthesis to the views in 2 h 40 min. It ended::
+
+    SIGNOFF FAIL lugano_cal (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+    electrical slew/func/SS fail 11 pins over; worst _88204_/B1 0.3349 ns (at most 0.32)
+
+The eleven pins are the driver and the ten loads of one net: ``u_solver.g_pipe[0].u_multiplier.operand_re[17]``
+(SDFHx1, LVT) drives ten cells over 40 um with 24 fF. Repair at global route had met the limit on the estimated wires.
+The ECO stage now swaps the driver of any net within 20 ps of the limit for its next faster flavor, which on route-3's
+routed database made that driver SLVT and left no pin above 300 ps, and global route repairs slew with a 10% margin
+(``d97e821``). These have not yet been through a whole run, so the miss stands in ``signoff/pending``. Every own
+check of the same run passed.
+
+.. list-table:: Route-2 against route-3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - route-2 (working tree, 288.2 um)
+     - route-3 (clean checkout, 297.1 um)
+   * - Utilization (``make cell-share``)
+     - 53.61%
+     - 51.41%
+   * - Setup at SS (sign-off)
+     - 5.8 ps
+     - 9.9 ps, ``operand_im[8]`` to ``saved_im_carry[15]``
+   * - Hold at FF (sign-off)
+     - 11.7 ps
+     - 3.3 ps, ``normal_lead[3]`` to ``weak_pair``/SI
+   * - Output hold, shift at FF
+     - 22.6 ps
+     - 27.3 ps, ``tx_data[2]``
+   * - Hold buffers after the tree and at global route
+     - 1,673 and 4,436
+     - 2,655 and 127
+   * - Detailed routing
+     - 6,150 s, 16,418 markers after the first pass, 18 passes
+     - 5,000 s, 15,460 markers after the first pass, 19 passes
+   * - ``clk_core`` insertion and skew at SS
+     - 343.5 and 79.2 ps
+     - 346.0 and 60.6 ps
+   * - ``tx_clk`` pin, transmit flip-flops at SS
+     - 406.5 and 273.4 ps
+     - 410.5 and 297.1 ps
+   * - Port skew, clk_core and rx_clk at SS (sign-off)
+     - 34.2 and 47.4 ps
+     - 25.8 and 36.3 ps
+   * - Transmit pin skew, receive lane skew
+     - 31.1 and 1.3 ps
+     - 25.2 and 2.3 ps
+   * - Static drop VDD and VSS (sign-off)
+     - 1.14% and 0.89%
+     - 2.05% and 1.29%
+   * - Idle over full-load power
+     - 12.37%
+     - 12.56% (2.00 of 15.94 mW)
+   * - SLVT share
+     - 15.54% of 61,994 cells
+     - 11.26% of 58,560 cells
+
+The transmit lanes, judged one corner a session by ``flow/transmit_lanes.tcl`` on the final database, read setup
+77.61 ps and hold 69.65 ps at SS, and 80.08 and 92.37 ps at FF; sign-off read 77.61 ps of output setup at SS. The ECO
+swapped no cell: setup was 9.93 ps after routing, and the 8 hold endpoints under its 10 ps margin (worst 3.32 ps, two
+of them macro address pins) had no cell that a swap could slow within its setup guard.
+
+What each cause came to
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Setup: 9.9 ps, from 5.8. The worst path is now inside the solver's multiplier.
+- Hold: 2,782 hold buffers in all, from 6,109. The thinnest hold is 3.3 ps, as the 14 ps margin intends for about
+  ten endpoints.
+- Tree: skew 60.6 ps (19.4 ps to spare) and port skew within 36.3 ps, but insertion 346.0 ps and the ``tx_clk`` pin
+  410.5 ps leave 4.0 and 9.5 ps. The solver's registers in channel B and the east column (346.0 ps) and
+  ``u_estimate_a`` (345.7 ps) end latest. The layout picture shows why: the west logic column is two-thirds empty,
+  while the channelizer spreads into channel A and the solver column, and the solver into channel B and the east
+  column, so their leaves lie up to 100 um from their gates. Shares of the logic columns that follow the units'
+  areas are the next step for insertion; this run kept the 60 : 44 : 23 of the plan.
+- Transmit lanes: the flow's one-corner figures equal sign-off's.
+- ``scan_en``: a tree of 4 levels, 158 ps of slew at SS.
+- Routing: 19 minutes shorter, but the first pass's markers fell only 6%. Most sit on M2 and M3 at the cells' pins
+  rather than at the rails' stacks, so the lighter grid gained less than its halved stack count suggests.
+
+Short excerpts of sign-off's worst paths, from ``build/signoff/full/report.json``::
+
+    setup/func/SS        0.00993 ns  u_solver.g_pipe[0].u_multiplier.operand_im[8]$_DFF_P_/QN to ...saved_im_carry[15]$_DFF_P_/D
+    output_setup/func/SS 0.077608 ns tx_data[5]$_DFF_P_/QN to tx_data[5]
+    hold/func/FF         0.003321 ns u_solver.u_reciprocal.normal_lead[3]$_DFFE_PP_/QN to u_solver.weak_pair$_SDFF_PP0_/SI
+    output_hold/func/FF  0.051279 ns reg_ack$_DFF_P_/QN to reg_ack
+    output_hold/shift/FF 0.027326 ns tx_data[2]$_DFF_P_/QN to tx_data[2]
+    port_skew/func/SS/clk_core 0.025792 ns, tap_rdata[4]$_SDFFE_PP0P_/CLK at 0.3109, mean 0.2851
+    port_skew/func/SS/rx_clk   0.036254 ns, u_link_rx.rise_data[0]$_DFF_P_/CLK at 0.103, mean 0.1393
+    ir drop/VDD 2.054 %, 14.4 mV at delaybuf_64_clk_core (155.142, 0.54)
+    ir drop/VSS 1.2949 %, 9.06 mV at clkbuf_5_0__f_u_solver.g_pipe[0].u_multiplier.clk (135.972, 28.35)
+
+``runs/signoff.csv`` holds the 22 figures that this run recorded. ``make views`` built all 13 views from its final
+database in 297 s. Not run: the release bars (``--release``), and a whole run with the slew fix.

@@ -6,18 +6,18 @@ lugano_cal,bench_solver_pipes,1
 lugano_cal,bench_update_cycles,8
 lugano_cal,bench_workload_end_ns,248475
 lugano_cal,bench_workload_start_ns,925
-lugano_cal,cell_area_um2,8449.43
-lugano_cal,core_area_um2,49100.3
-lugano_cal,die_area_um2,49255.9
+lugano_cal,cell_area_um2,8132.02
+lugano_cal,core_area_um2,50618.3
+lugano_cal,die_area_um2,50778.7
 lugano_cal,excepted_endpoints,486
 lugano_cal,exceptions,32
-lugano_cal,hold_slack_ns,0.011654
+lugano_cal,hold_slack_ns,0.003321
 lugano_cal,max_delays_ns,16
 lugano_cal,multicycles,-1
 lugano_cal,period_ns,1
-lugano_cal,power_mw,82.5856
-lugano_cal,setup_slack_ns,0.005835
-lugano_cal,synth_cells,53385
-lugano_cal,timed_endpoints,29553
+lugano_cal,power_mw,82.5928
+lugano_cal,setup_slack_ns,0.00993
+lugano_cal,synth_cells,53262
+lugano_cal,timed_endpoints,29777
 lugano_cal,update_cycles_bound,8
-lugano_cal,wire_length_um,320062
+lugano_cal,wire_length_um,331275

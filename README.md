@@ -10,77 +10,81 @@ taps that the beamformer reads through the tap port. It is one flat ASAP7 block 
 
 ![Routed lugano_cal, cells coloured by unit](runs/route.png)
 
-The picture is the final database of run route-2 (channelizer red, solver blue, accumulator green, links orange,
+The picture is the final database of run route-3 (channelizer red, solver blue, accumulator green, links orange,
 pilot generator purple, sequencer and register port brown, tap port pink, macros dark grey, fill and decap light
 grey). `runs/route_gds.png` shows every layer of its GDS.
 
-The design is **not signed off**. Run route-2 ended `SIGNOFF PASS lugano_cal: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, but it was made in a working tree, with synthesis reused and a stage stamp
-set back by hand, and its 288.2 um outline at 53.6% misses the limits that now hold the outline of the frozen design
-at 52% (die area 50,280 to 51,290 um2). Only a `make signoff` from a clean checkout signs the block off. Since
-route-2 the block is 297.1 um wide, the RTL has changed at `2d224b1` (see RTL freeze), and the flow has changed in
-the clock tree, the hold margins, the scan order and the `scan_en` tree, the power grid and the timing of the
-transmit lanes; the figures below are still route-2's unless a row says otherwise. `lugano_cal` is one flat level,
-so the `signoff run` on it is the run at every level.
+The design is **not signed off**. Run route-3, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `ef4ba19`
+with an empty `build/`, ended `SIGNOFF FAIL lugano_cal (not signed off): 27 passed; failed: electrical`, because
+one flip-flop output net reached 334.9 ps of slew at SS against 320 ps. Every own check of that run passed. The flow
+now mends such nets (`d97e821`), but that fix has not been through a whole run, so the miss stands in
+`signoff/pending`. Route-2, the earlier pass, was made in a working tree at the old 288.2 um outline, which the
+limits no longer accept. `lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
 
 ## Targets and results
 
-Layout figures come from run route-2 (the flow of commits `87af30f` and `6414a76` on the RTL of `a7a36fa`), measured
-by `make signoff SIGNOFF_ARGS=--record` on its final database; the runs are described in `runs/`.
+Layout figures come from run route-3 (commit `ef4ba19`, clean checkout), measured by `make signoff
+SIGNOFF_ARGS=--record` on its final database; the runs are described in `runs/`, route-3 in `runs/route3.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Clock `clk_core` | 1.000 ns at SS 0.63 V 100 C | setup met in both modes at SS, TT and FF, worst 5.8 ps at SS | route-2, `signoff run` |
-| Setup at SS, hold at SS and FF after routing | 0 ps, 30/8 ps uncertainty, 5% OCV | met: worst hold 11.7 ps at FF, output hold 22.6 ps (`tx_data` in shift at FF), setup 5.8 ps at SS | route-2, `signoff run` |
-| Solver throughput | 8, 4 or 3 cycles per update at 1, 2 or 3 pipelines | 8.0 cycles at `SOLVER_PIPES` 1 | bench workload |
-| Placed cells | about 50,000 | 54,076 placed (plus 8,180 tap cells), 53,393 synthesized | place-5 |
-| SLVT share | at most 35% of cells | 15.5% of 61,994 cells (LVT 14.2%, RVT 70.2%) | route-2, `make cell-share` |
-| Outline and utilization | macro height plus halo, 52% | die 288.20 x 170.91 um, core 288.20 x 170.37 um, 53.6% (cells 8,449 um2, taps 239 um2, macros 17,637 um2) | route-2, `make cell-share` |
-| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 18 iterations; some supply metal on M7, see below | route-2 |
-| `clk_core` insertion | 350 ps | 343.5 ps at SS (221.4 at FF), late with derate | route-2, `make clock-report` |
-| `clk_core` skew | 80 ps | 79.2 ps at SS, 47.8 ps at FF, the transmit branch included | route-2, `make clock-report` |
-| `tx_clk` pin arrival | 420 ps | 406.5 ps at SS, transmit flip-flops at 273.4 ps | route-2, `make clock-report` |
-| Receive lane skew | 30 ps over 13 lanes | 1.3 ps; every lane within 52.5 ps of the window's center (limit 140) | route-2, `make clock-report` |
-| Transmit pin skew | 40 ps over 7 pins | 31.1 ps at SS | route-2, `make clock-report` |
-| Receive pins to channelizer input | at most 7 cycles, constant in a run | 5.99 to 7.00 cycles over 16 `rx_clk` phases and with 20 ps jitter, constant in every run | `make rx-latency` |
-| Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | route-2, `make gating-depth` |
-| Idle power | at most 15% of full load | 12.37% (1.97 of 15.93 mW, TT, extracted parasitics) | route-2, `make power-ratio` |
-| Static IR drop | 3% per rail | 1.14% (VDD, 7.95 mV) and 0.89% (VSS, 6.25 mV), at the register files, 82.6 mW at TT | route-2, `signoff run` |
-| Control outputs after reset | none unknown in a four-state simulation | none unknown (Icarus, resets at their minimum lengths) | `make reset-sim` |
-| Scan flush | every bit through every chain | all ten chains of the final netlist | route-2, `make scan-flush` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 96.7% of branches | `signoff --only coverage` |
-| Mutants | 85% and 70% caught | passed; two survivors, one unreachable and one equivalent | `signoff --only mutants` |
+| Target | Limit | Measured | Margin | Run |
+|---|---|---|---|---|
+| Clock `clk_core` | 1.000 ns at SS 0.63 V 100 C | setup met in both modes at SS, TT and FF, worst 9.9 ps at SS | 9.9 ps | route-3, `signoff run` |
+| Setup at SS, hold at SS and FF after routing | 0 ps, 30/8 ps uncertainty, 5% OCV | hold 3.3 ps at FF, output hold 27.3 ps (`tx_data` in shift at FF), setup 9.9 ps at SS | 3.3 ps (hold) | route-3, `signoff run` |
+| Slew | 320 ps (Liberty) | **334.9 ps at SS on one net, missed** | -14.9 ps | route-3, `signoff run` |
+| Solver throughput | 8, 4 or 3 cycles per update at 1, 2 or 3 pipelines | 8.0 cycles at `SOLVER_PIPES` 1 | met | bench workload |
+| Placed cells | about 50,000 | 58,560 placed (plus 8,753 tap cells), 53,262 synthesized | | route-3 |
+| SLVT share | at most 35% of cells | 11.26% of 58,560 cells (LVT 14.72%, RVT 74.02%) | 23.7 points | route-3, `make cell-share` |
+| Outline and utilization | die 50,280 to 51,290 um2, 170.6 to 171.3 um tall, 52 +- 2% | die 297.11 x 170.91 um (50,779 um2), core 297.11 x 170.37 um, 51.41% (cells 8,132 um2, taps 255 um2, macros 17,637 um2) | 1.41 points | route-3, `make cell-share` |
+| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 19 passes; supply straps on M7 too, see below | | route-3 |
+| `clk_core` insertion | 350 ps | 346.0 ps at SS (243.5 at FF), late with derate | 4.0 ps | route-3, `make clock-report` |
+| `clk_core` skew | 80 ps | 60.6 ps at SS, 51.7 ps at FF, the transmit branch included | 19.4 ps | route-3, `make clock-report` |
+| `tx_clk` pin arrival | 420 ps | 410.5 ps at SS, transmit flip-flops at 297.1 ps | 9.5 ps | route-3, `make clock-report` |
+| Port skew | 50 ps at SS | 25.8 ps on `clk_core`, 36.3 ps on `rx_clk` | 13.7 ps | route-3, `signoff run` |
+| Receive lane skew | 30 ps over 13 lanes | 2.3 ps; every lane within 68.7 ps of the window's center (limit 140) | 27.7 ps | route-3, `make clock-report` |
+| Transmit pin skew | 40 ps over 7 pins | 25.2 ps at SS | 14.8 ps | route-3, `make clock-report` |
+| Receive pins to channelizer input | at most 7 cycles, constant in a run | 5.99 to 7.00 cycles over 16 `rx_clk` phases and with 20 ps jitter, constant in every run | 0 cycles | route-3, `make rx-latency` |
+| Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | 9.97 points | route-3, `make gating-depth` |
+| Idle power | at most 15% of full load | 12.56% (2.00 of 15.94 mW, TT, extracted parasitics) | 2.44 points | route-3, `make power-ratio` |
+| Static IR drop | 3% per rail | 2.05% (VDD, 14.4 mV) and 1.29% (VSS, 9.1 mV), 82.6 mW at TT | 0.95 points | route-3, `signoff run` |
+| Control outputs after reset | none unknown in a four-state simulation | none unknown (Icarus, resets at their minimum lengths) | met | route-3, `make reset-sim` |
+| Scan flush | every bit through every chain | all ten chains of the final netlist | met | route-3, `make scan-flush` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 96.7% of branches | 6.7 points | route-3, `signoff run` |
+| Mutants | 85% and 70% caught | 96.7% and 95.0%; two survivors, one unreachable and one equivalent | 11.7 points | route-3, `signoff run` |
 
 `SOLVER_PIPES` is 1. The first synthesis gave 53,069 cells at one pipeline, 58,890 at two and 67,590 at three, all
 above the planned 50,000 before placement buffering, so one pipeline comes nearest.
 
-Margins are thin in places, and each is the figure of route-2: `clk_core` skew 79.2 ps against 80, setup 5.8 ps at
-SS, `tx_clk` 406.5 ps against 420, receive port skew 47.4 ps against 50 at SS, utilization 53.6% inside 52 +- 2.
-A later run that moves the placement can miss any of them.
-
 Known weaknesses:
 
+- The slew miss above. The ECO's fix swapped the net's driver to SLVT and left no pin above 300 ps on route-3's
+  routed database, but a whole run has not confirmed it.
+- Insertion (4.0 ps to spare), the `tx_clk` pin (9.5 ps) and hold at FF (3.3 ps) are thin. The solver's and
+  channelizer's registers spread beyond their columns, since the logic columns keep the plan's 60 : 44 : 23 while
+  the west column is two-thirds empty, and the solver's farthest leaves set the insertion delay.
 - The mutant check passes with two survivors: the saturation at exponent 7, which no input at the pins reaches,
   and a spurious bank read after reset, which was shown equivalent at the slice's outputs (`runs/mutants.rst`).
-- Detailed routing takes 1 h 42 min on 8 threads (route-2): the grid stacks vias from every M2 rail to every M7
-  strap, and the first iterations' markers sit on M2 and M3 around those stacks and the cells' pins.
-- The flow's two-corner sessions misjudge the forwarded clock by about 180 ps, so its transmit lanes are kept out
-  of repair and judged one corner at a time; its final report reads -95 ps on them, an artifact of that session.
+- Detailed routing takes 1 h 23 min on 8 threads (route-3). Halving the grid's via stacks cut the first pass's
+  markers by only 6%; most sit on M2 and M3 at the cells' pins.
+- The flow's two-corner sessions give `tx_clk` one latency for both corners, so they leave the transmit lanes to
+  one-corner sessions, which match sign-off (`runs/route3.rst`).
+- The flow reads the SDC before any parasitics, so its port budgets count from another reference register than
+  sign-off's, up to 6.4 ps apart on 97 port endpoints (`runs/hold_correlation.rst`).
 - The timing ECO swaps threshold-voltage flavors only, so it can't slow a path of RVT cells or a scan input fed
-  straight from a flip-flop; in route-2 it left one endpoint under its 10 ps hold margin (5.9 ps), which sign-off
-  passes.
-- The hold repair at global route (20 ps margin) inserted 4,436 buffers, which took utilization from 52.6% (route-1)
-  to 53.6%.
-- The `scan_en` tree that repair builds is a chain of 35 buffer levels; its slew passes, and shift runs at 100 MHz,
-  but it is not balanced.
+  straight from a flip-flop; in route-3 it left 8 endpoints under its 10 ps hold margin, the worst at 3.3 ps.
 - Synthesis drops the names of 691 delay-line and twiddle bits, which the rtl check then covers by random runs
   instead of proof.
 - Sign-off's drop analysis gives each 64x64 register file 7.5 mW and each 2048x39 bank 8.8 mW (its scripts in
   `build/signoff/full/ir/`), more than the 2 and 6 mW of the specification; the drop figures above are at those.
 
-The power grid puts thin M7 straps under the M8 and M9 mesh, because full-width M8 straps blocked the other net's
-stacked vias and the stacks alone failed the grid check. This puts some supply metal on M7, a signal layer, also in
-the register files' own M7 straps.
+The power grid keeps M7 straps, a pair every 14.4 um, under the M8 and M9 mesh, because stacks from the rails
+straight to M9 failed the grid check (specification, Power grid). This puts some supply metal on M7, a signal layer,
+also in the register files' own M7 straps.
+
+## Release 1.0
+
+Release 1.0 is not made. It needs a clean-checkout run that passes sign-off first, then `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of the release commit. `make views` already builds every hand-off view
+(`doc/integration.rst`), and built all 13 from route-3's final database.
 
 ## RTL freeze
 
@@ -91,8 +95,8 @@ The RTL changed at commit `2d224b1`, with its check in `261afdc`. Route-2's wors
 at the solver's slot phase, one bit of which drove 895 inputs through a buffer chain 15 deep, so the solver now holds
 seven copies of `phase`, one for each group of loads, with no change of function (design review row F1,
 `runs/phase_copies.rst`). The change passed the bench, coverage, mutants, unit tests and reset simulation and was
-synthesized, but it has not been through the layout flow, so the layout figures above are still those of route-2 on
-the RTL of `a7a36fa`.
+synthesized, and route-3 took it through the layout flow: the worst setup path is now 9.9 ps inside the solver's
+multiplier.
 
 ## Tools
 
@@ -120,9 +124,9 @@ The full run is:
 
 It builds every result from the committed files to GDS (`build/flow/6_final.odb` and `6_final.gds`), runs the whole
 `signoff run signoff/lugano_cal.toml` into `build/signoff/full/`, and runs the project's own checks on the final
-database and netlist, three at a time, each even when another fails. It fails if `signoff` or any own check does.
-Run route-2 took about 2 h 50 min on 8 threads from the floorplan to GDS, 1 h 42 min of it in detailed routing, and the
-whole `make signoff` after it 46 minutes.
+database and netlist, three at a time, each even when another fails, and then builds the views. It fails if
+`signoff`, any own check or the views do. Route-3 took 2 h 40 min on 8 threads from a clean checkout: 1 h 58 min from
+synthesis to GDS, 1 h 23 min of it in detailed routing, 37 minutes of sign-off and own checks, and 5 minutes of views.
 
 Other targets:
 
