@@ -26,8 +26,7 @@ report_tns -max >> $report
 report_worst_slack -min >> $report
 report_tns -min >> $report
 
-# Repair slew with a margin, since the routed wires come out a little longer than the global routes
-repair_design -slew_margin 10
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -221,8 +221,8 @@ Route-3 ran ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``ef4ba19
 The eleven pins are the driver and the ten loads of one net: ``u_solver.g_pipe[0].u_multiplier.operand_re[17]``
 (SDFHx1, LVT) drives ten cells over 40 um with 24 fF. Repair at global route had met the limit on the estimated wires.
 The ECO stage now swaps the driver of any net within 20 ps of the limit for its next faster flavor, which on route-3's
-routed database made that driver SLVT and left no pin above 300 ps, and global route repairs slew with a 10% margin
-(``d97e821``). These have not yet been through a whole run, so the miss stands in ``signoff/pending``. Every own
+routed database made that driver SLVT and left no pin above 300 ps. The stages before it are unchanged, so a new run
+repeats route-3 up to the ECO. These have not yet been through a whole run, so the miss stands in ``signoff/pending``. Every own
 check of the same run passed.
 
 .. list-table:: Route-2 against route-3

@@ -16,8 +16,8 @@ grey). `runs/route_gds.png` shows every layer of its GDS.
 
 The design is **not signed off**. Run route-3, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `ef4ba19`
 with an empty `build/`, ended `SIGNOFF FAIL lugano_cal (not signed off): 27 passed; failed: electrical`, because
-one flip-flop output net reached 334.9 ps of slew at SS against 320 ps. Every own check of that run passed. The flow
-now mends such nets (`d97e821`), but that fix has not been through a whole run, so the miss stands in
+one flip-flop output net reached 334.9 ps of slew at SS against 320 ps. Every own check of that run passed. The
+flow's ECO stage now mends such nets, but that fix has not been through a whole run, so the miss stands in
 `signoff/pending`. Route-2, the earlier pass, was made in a working tree at the old 288.2 um outline, which the
 limits no longer accept. `lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
 
