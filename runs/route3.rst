@@ -222,8 +222,19 @@ The eleven pins are the driver and the ten loads of one net: ``u_solver.g_pipe[0
 (SDFHx1, LVT) drives ten cells over 40 um with 24 fF. Repair at global route had met the limit on the estimated wires.
 The ECO stage now swaps the driver of any net within 20 ps of the limit for its next faster flavor, which on route-3's
 routed database made that driver SLVT and left no pin above 300 ps. The stages before it are unchanged, so a new run
-repeats route-3 up to the ECO. These have not yet been through a whole run, so the miss stands in ``signoff/pending``. Every own
-check of the same run passed.
+repeats route-3 up to the ECO. Every own check of route-3 passed.
+
+To check the fix, a clone of ``55d3815`` ran the ECO, final and GDS stages on a copy of route-3's build (the earlier
+stages' stamps matched), and then ``signoff run --only electrical,slack``::
+
+    ECO setup: 1 cells swapped
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*/SS: nothing fails under the pending row lugano_cal:electrical:slew/*/SS: remove the row
+    PASS  slack        42 of 42 items passed
+    figures: period_ns=1 setup_slack_ns=0.00993 hold_slack_ns=0.003321
+
+Slew passed, so the pending row was removed. The block is still not signed off: that check is not a whole run from a
+clean checkout.
 
 .. list-table:: Route-2 against route-3
    :header-rows: 1
@@ -307,4 +318,4 @@ Short excerpts of sign-off's worst paths, from ``build/signoff/full/report.json`
     ir drop/VSS 1.2949 %, 9.06 mV at clkbuf_5_0__f_u_solver.g_pipe[0].u_multiplier.clk (135.972, 28.35)
 
 ``runs/signoff.csv`` holds the 22 figures that this run recorded. ``make views`` built all 13 views from its final
-database in 297 s. Not run: the release bars (``--release``), and a whole run with the slew fix.
+database in 297 s. Not run: the release bars (``--release``), and a whole clean run with the slew fix.

@@ -17,8 +17,10 @@ grey). `runs/route_gds.png` shows every layer of its GDS.
 The design is **not signed off**. Run route-3, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `ef4ba19`
 with an empty `build/`, ended `SIGNOFF FAIL lugano_cal (not signed off): 27 passed; failed: electrical`, because
 one flip-flop output net reached 334.9 ps of slew at SS against 320 ps. Every own check of that run passed. The
-flow's ECO stage now mends such nets, but that fix has not been through a whole run, so the miss stands in
-`signoff/pending`. Route-2, the earlier pass, was made in a working tree at the old 288.2 um outline, which the
+flow's ECO stage now mends such nets: on a copy of route-3's build, the ECO of `55d3815` swapped that net's driver
+for SLVT, and `signoff run --only electrical,slack` then found no pin over the limit, setup 9.9 ps and hold 3.3 ps.
+Nothing is pending, but the block is signed off only when a whole run from a clean checkout of the current flow
+passes, and none has yet. Route-2, the earlier pass, was made in a working tree at the old 288.2 um outline, which the
 limits no longer accept. `lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
 
 ## Targets and results
@@ -56,8 +58,8 @@ above the planned 50,000 before placement buffering, so one pipeline comes neare
 
 Known weaknesses:
 
-- The slew miss above. The ECO's fix swapped the net's driver to SLVT and left no pin above 300 ps on route-3's
-  routed database, but a whole run has not confirmed it.
+- The slew miss above. The ECO's fix passed sign-off's electrical check on a copy of route-3's build, but a whole
+  run has not confirmed it.
 - Insertion (4.0 ps to spare), the `tx_clk` pin (9.5 ps) and hold at FF (3.3 ps) are thin. The solver's and
   channelizer's registers spread beyond their columns, since the logic columns keep the plan's 60 : 44 : 23 while
   the west column is two-thirds empty, and the solver's farthest leaves set the insertion delay.
