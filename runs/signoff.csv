@@ -15,7 +15,7 @@ lugano_cal,hold_slack_ns,0.003321
 lugano_cal,max_delays_ns,16
 lugano_cal,multicycles,-1
 lugano_cal,period_ns,1
-lugano_cal,power_mw,82.5928
+lugano_cal,power_mw,82.593
 lugano_cal,setup_slack_ns,0.00993
 lugano_cal,synth_cells,53262
 lugano_cal,timed_endpoints,29777
