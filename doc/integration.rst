@@ -8,9 +8,8 @@ edge, and takes its scan and test pins on its south edge. This document tells yo
 needs at its boundary and what its hand-off views contain. The behavior at the ports is defined in the interface
 specification, and how the block is built in the specification.
 
-The figures below come from run route-3, a ``make signoff`` from a clean checkout on the 297.1 x 170.91 um die.
-That run failed sign-off on the slew of one net (README, Status), so the block is not signed off, and the figures
-are those of the database that you would receive today.
+The figures below come from run route-4, the ``make signoff`` from a clean checkout on the 297.1 x 170.91 um die
+that signed the block off (``SIGNOFF PASS``, with every own check passing).
 
 Link pins
 ---------
@@ -37,7 +36,7 @@ pins alike for each link's clock and lanes, because any skew between them comes 
    * - Link
      - What the pins need or give
      - Constraint
-     - Result (route-3, ``make clock-report`` and ``signoff run``)
+     - Result (route-4, ``make clock-report`` and ``signoff run``)
    * - Receive
      - ``rx_data`` and ``rx_frame`` valid at least 170 ps before and 170 ps after each ``rx_clk`` edge, both edges,
        ``rx_clk`` at 1.0 GHz
@@ -84,7 +83,7 @@ Clocks at the boundary
      - Asynchronous. The register port's budgets are 4 ns outside on inputs and outputs, counted from the mean
        arrival at the block's registers, 57.3 ps at SS.
 
-Clock figures are from run route-3 (``make clock-report`` and ``signoff run``, sign-off's mean arrivals). Judge the
+Clock figures are from run route-4 (``make clock-report`` and ``signoff run``, sign-off's mean arrivals). Judge the
 forwarded clock with one corner loaded in a session. With several corners in one session, OpenSTA mixes their
 latencies on a generated clock.
 
@@ -125,7 +124,7 @@ Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and running the full height of the block, every 10.8 um for each
-net (27 VDD and 27 VSS straps in route-3). Connect every strap. The drop figures below assume each strap is an ideal
+net (27 VDD and 27 VSS straps in route-4). Connect every strap. The drop figures below assume each strap is an ideal
 source. In a hierarchy the drops of the levels add, so your grid must hold the top's share of the 3% limit minus the
 block's own drop.
 
@@ -140,15 +139,15 @@ block's own drop.
    * - Standard-cell power at full load
      - 15.94 mW
      - TT, workload run of the testbench, extracted parasitics (``make power-ratio``)
-     - route-3
+     - route-4
    * - Standard-cell power at idle
      - 2.00 mW
      - TT, all clocks running, no run, no register access or tap request
-     - route-3
+     - route-4
    * - Idle over full load
      - 12.56%
      - Limit 15%
-     - route-3
+     - route-4
    * - Macro power as assumed by the specification (estimate)
      - 36 mW
      - 6 mW for each of five 2048x39 and 2 mW for each of three 64x64 macros
@@ -156,19 +155,19 @@ block's own drop.
    * - Macro power as sign-off's analysis takes it (estimate)
      - 66.6 mW
      - About 8.8 mW for each 2048x39 and 7.5 mW for each 64x64 macro, from their typical views
-     - route-3
+     - route-4
    * - Total at the workload (estimate)
      - 82.6 mW
      - TT, workload activity, sign-off's macro power (``signoff run``, power)
-     - route-3
+     - route-4
    * - Static drop on VDD (estimate)
      - 2.05%, 14.4 mV
      - At a clock delay buffer beside the ``clk_core`` pin (155.1, 0.5 um), 82.6 mW at TT, limit 3%
-     - route-3
+     - route-4
    * - Static drop on VSS (estimate)
      - 1.29%, 9.1 mV
      - At a solver clock buffer (136.0, 28.4 um), limit 3%
-     - route-3
+     - route-4
 
 The SRAM and register-file macros have a typical view only, so every figure that passes through them is an
 estimate. Their timing is derated by 10% in the constraints.
@@ -177,8 +176,8 @@ Views
 -----
 
 ``make views`` builds every view from the final database ``build/flow/6_final.odb`` into ``build/views/``, and
-fails if any view is missing, empty or lacks the arcs listed below. Run it after ``make gds``. It takes about
-7 minutes, two OpenROAD sessions at a time on 4 threads each. Each written text view begins with a line that
+fails if any view is missing, empty or lacks the arcs listed below. Run it after ``make gds``. It took
+302 s on route-4, two OpenROAD sessions at a time on 4 threads each. Each written text view begins with a line that
 says it is generated and by what.
 
 .. list-table::
@@ -224,7 +223,7 @@ Each timing model holds pin capacitance on every port and these arcs:
    :widths: 30 70
 
    * - Ports
-     - Arcs in both modes (route-2)
+     - Arcs in both modes (route-4, as ``make views`` counted them)
    * - ``tap_valid``, ``tap_addr``
      - Setup and hold on the rising edge of ``clk_core``
    * - ``tap_ready``, ``tap_rvalid``, ``tap_rdata``
@@ -271,15 +270,13 @@ every flip-flop shifts, every clock gate is open and the reset pins bypass their
 output has 4 ns outside its chain's clock, counted from the mean arrival at the block's registers, and
 ``scan_in[8]`` counts from the falling edge of ``rx_clk``. Change a reset pin only with the clocks stopped, since in
 shift the reset pins reach only the synchronizers' asynchronous pins, bound to one shift period. ``make scan-flush``
-passed a pattern through all ten chains of the route-3 netlist.
+passed a pattern through all ten chains of the route-4 netlist.
 
 Known limits
 ------------
 
-- The block is not signed off: on route-3 one flip-flop output net reached 334.9 ps of slew at SS against 320 ps.
-  The flow now mends such nets, which a new run must confirm.
-- Margins are thin in places on route-3: ``clk_core`` insertion 346.0 ps against 350, the ``tx_clk`` pin at 410.5
-  ps against 420, hold 3.3 ps at FF.
+- Margins are thin in places on route-4: ``clk_core`` insertion 346.0 ps against 350, the ``tx_clk`` pin at 410.5
+  ps against 420, hold 3.3 ps at FF and clock slew 57.8 ps against 60 at TT.
 - The macros have a typical view only. Their power and every path through them are estimates, and sign-off's drop
   analysis takes more macro power (66.6 mW) than the specification assumes (36 mW).
 - The macros' cells are empty in the GDS.

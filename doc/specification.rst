@@ -915,7 +915,7 @@ The channelizer's and solver's trees set the insertion delay: they are the deepe
 the west column, the solver column and channel B, up to 100 um from their gate. The builder balances the other
 branches to its own estimate of those two trees, which runs 20 to 60 ps above the timer's, so the flow trims each
 small branch's delay chain after the tree until it ends with them, and no more than 25 ps before them. A budget of
-350 ps therefore needs the two large trees to end by about 340 ps, which leaves 10 ps to spare. On route-3 they
+350 ps therefore needs the two large trees to end by about 340 ps, which leaves 10 ps to spare. On route-3 and route-4 they
 ended at 346.0 ps at SS, with skew 60.6 ps and the ``tx_clk`` pin at 410.5 ps, because the solver's registers spread
 into channel B and the east column.
 

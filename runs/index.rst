@@ -115,9 +115,17 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - 0
      - 15,460 markers after the first pass, none after the nineteenth; sign-off failed on one net's slew
      - 297.1 x 170.91 um, 51.4%, 58,560 cells
+   * - route-4
+     - GDS, whole sign-off from a clean checkout, SIGNOFF PASS
+     - +9.9 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - 15,460 markers after the first pass, none after the nineteenth (as route-3); slew 292.9 ps after the ECO
+     - 297.1 x 170.91 um, 51.4%, 58,560 cells
 
-The route-2 and route-3 rows read sign-off's own timing of the final database, one corner a session on its
-extraction. ``runs/signoff.csv`` holds the figures of route-3's sign-off, written by ``signoff run --record`` through
+The route-2 to route-4 rows read sign-off's own timing of the final database, one corner a session on its
+extraction. ``runs/signoff.csv`` holds the figures of route-4's sign-off, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.
 
 Records: first synthesis and sizing, placement with scan enable free, placement at one pipeline
@@ -126,4 +134,5 @@ Records: first synthesis and sizing, placement with scan enable free, placement 
 (``route2.rst``); the mutant check (``mutants.rst``); each own
 check on a bad input (``checks.rst``); the copies of the solver's slot phase after route-2 (``phase_copies.rst``);
 the flow's hold figures against sign-off's (``hold_correlation.rst``); the closure at the 52% outline, tree-6 to
-route-3 (``route3.rst``).
+route-3 (``route3.rst``); the signed-off run from a clean checkout, with the worst paths of each mode and corner
+(``route4.rst``).

@@ -10,69 +10,69 @@ taps that the beamformer reads through the tap port. It is one flat ASAP7 block 
 
 ![Routed lugano_cal, cells coloured by unit](runs/route.png)
 
-The picture is the final database of run route-3 (channelizer red, solver blue, accumulator green, links orange,
+The picture is the final database of run route-4 (channelizer red, solver blue, accumulator green, links orange,
 pilot generator purple, sequencer and register port brown, tap port pink, macros dark grey, fill and decap light
 grey). `runs/route_gds.png` shows every layer of its GDS.
 
-The design is **not signed off**. Run route-3, `make signoff SIGNOFF_ARGS=--record` on a fresh clone of `ef4ba19`
-with an empty `build/`, ended `SIGNOFF FAIL lugano_cal (not signed off): 27 passed; failed: electrical`, because
-one flip-flop output net reached 334.9 ps of slew at SS against 320 ps. Every own check of that run passed. The
-flow's ECO stage now mends such nets: on a copy of route-3's build, the ECO of `55d3815` swapped that net's driver
-for SLVT, and `signoff run --only electrical,slack` then found no pin over the limit, setup 9.9 ps and hold 3.3 ps.
-Nothing is pending, but the block is signed off only when a whole run from a clean checkout of the current flow
-passes, and none has yet. Route-2, the earlier pass, was made in a working tree at the old 288.2 um outline, which the
-limits no longer accept. `lugano_cal` is one flat level, so the `signoff run` on it is the run at every level.
+The design is **signed off** at commit `709e2ae`. Run route-4, `make signoff SIGNOFF_ARGS=--record` on a fresh
+clone of `709e2ae` with `build/` linked to an empty folder and 8 threads, ended `SIGNOFF PASS lugano_cal: 28
+passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of the same run
+passed (`runs/route4.rst`). `runs/signoff.csv` holds its figures. Nothing is pending. `lugano_cal` is one flat
+level, so the `signoff run` on it is the run at every level. Route-3, the clean run before it, failed on one net's
+slew, which the ECO stage now mends; route-2 passed in a working tree at an outline that the limits no longer
+accept.
 
 ## Targets and results
 
-Layout figures come from run route-3 (commit `ef4ba19`, clean checkout), measured by `make signoff
-SIGNOFF_ARGS=--record` on its final database; the runs are described in `runs/`, route-3 in `runs/route3.rst`.
+Layout figures come from run route-4 (commit `709e2ae`, clean checkout), measured by `make signoff
+SIGNOFF_ARGS=--record` on its final database; the runs are described in `runs/`, route-4 in `runs/route4.rst` and
+the changes that led to it in `runs/route3.rst`.
 
 | Target | Limit | Measured | Margin | Run |
 |---|---|---|---|---|
-| Clock `clk_core` | 1.000 ns at SS 0.63 V 100 C | setup met in both modes at SS, TT and FF, worst 9.9 ps at SS | 9.9 ps | route-3, `signoff run` |
-| Setup at SS, hold at SS and FF after routing | 0 ps, 30/8 ps uncertainty, 5% OCV | hold 3.3 ps at FF, output hold 27.3 ps (`tx_data` in shift at FF), setup 9.9 ps at SS | 3.3 ps (hold) | route-3, `signoff run` |
-| Slew | 320 ps (Liberty) | **334.9 ps at SS on one net, missed** | -14.9 ps | route-3, `signoff run` |
+| Clock `clk_core` | 1.000 ns at SS 0.63 V 100 C | setup met in both modes at SS, TT and FF, worst 9.9 ps at SS | 9.9 ps | route-4, `signoff run` |
+| Setup at SS, hold at SS and FF after routing | 0 ps, 30/8 ps uncertainty, 5% OCV | hold 3.3 ps at FF, output hold 27.3 ps (`tx_data` in shift at FF), setup 9.9 ps at SS | 3.3 ps (hold) | route-4, `signoff run` |
+| Slew | 320 ps (Liberty) | 292.9 ps at SS, no pin over | 27.1 ps | route-4, `signoff run` |
+| Clock slew | 60 ps at TT | 57.8 ps at a solver flip-flop, no clock pin over | 2.2 ps | route-4, `signoff run` |
 | Solver throughput | 8, 4 or 3 cycles per update at 1, 2 or 3 pipelines | 8.0 cycles at `SOLVER_PIPES` 1 | met | bench workload |
-| Placed cells | about 50,000 | 58,560 placed (plus 8,753 tap cells), 53,262 synthesized | | route-3 |
-| SLVT share | at most 35% of cells | 11.26% of 58,560 cells (LVT 14.72%, RVT 74.02%) | 23.7 points | route-3, `make cell-share` |
-| Outline and utilization | die 50,280 to 51,290 um2, 170.6 to 171.3 um tall, 52 +- 2% | die 297.11 x 170.91 um (50,779 um2), core 297.11 x 170.37 um, 51.41% (cells 8,132 um2, taps 255 um2, macros 17,637 um2) | 1.41 points | route-3, `make cell-share` |
-| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 19 passes; supply straps on M7 too, see below | | route-3 |
-| `clk_core` insertion | 350 ps | 346.0 ps at SS (243.5 at FF), late with derate | 4.0 ps | route-3, `make clock-report` |
-| `clk_core` skew | 80 ps | 60.6 ps at SS, 51.7 ps at FF, the transmit branch included | 19.4 ps | route-3, `make clock-report` |
-| `tx_clk` pin arrival | 420 ps | 410.5 ps at SS, transmit flip-flops at 297.1 ps | 9.5 ps | route-3, `make clock-report` |
-| Port skew | 50 ps at SS | 25.8 ps on `clk_core`, 36.3 ps on `rx_clk` | 13.7 ps | route-3, `signoff run` |
-| Receive lane skew | 30 ps over 13 lanes | 2.3 ps; every lane within 68.7 ps of the window's center (limit 140) | 27.7 ps | route-3, `make clock-report` |
-| Transmit pin skew | 40 ps over 7 pins | 25.2 ps at SS | 14.8 ps | route-3, `make clock-report` |
-| Receive pins to channelizer input | at most 7 cycles, constant in a run | 5.99 to 7.00 cycles over 16 `rx_clk` phases and with 20 ps jitter, constant in every run | 0 cycles | route-3, `make rx-latency` |
-| Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | 9.97 points | route-3, `make gating-depth` |
-| Idle power | at most 15% of full load | 12.56% (2.00 of 15.94 mW, TT, extracted parasitics) | 2.44 points | route-3, `make power-ratio` |
-| Static IR drop | 3% per rail | 2.05% (VDD, 14.4 mV) and 1.29% (VSS, 9.1 mV), 82.6 mW at TT | 0.95 points | route-3, `signoff run` |
-| Control outputs after reset | none unknown in a four-state simulation | none unknown (Icarus, resets at their minimum lengths) | met | route-3, `make reset-sim` |
-| Scan flush | every bit through every chain | all ten chains of the final netlist | met | route-3, `make scan-flush` |
-| Coverage | 90% of lines and branches | 99.2% of lines, 96.7% of branches | 6.7 points | route-3, `signoff run` |
-| Mutants | 85% and 70% caught | 96.7% and 95.0%; two survivors, one unreachable and one equivalent | 11.7 points | route-3, `signoff run` |
+| Placed cells | about 50,000 | 58,560 placed (plus 8,753 tap cells), 53,262 synthesized | | route-4 |
+| SLVT share | at most 35% of cells | 11.27% of 58,560 cells (LVT 14.71%, RVT 74.02%) | 23.7 points | route-4, `make cell-share` |
+| Outline and utilization | die 50,280 to 51,290 um2, 170.6 to 171.3 um tall, 52 +- 2% | die 297.11 x 170.91 um (50,779 um2), core 297.11 x 170.37 um, 51.41% (cells 8,132 um2, taps 255 um2, macros 17,637 um2) | 1.41 points | route-4, `make cell-share` |
+| Routing layers | M2 to M7 signals, M8 and M9 power | routed on M2 to M7, no marker after 19 passes; supply straps on M7 too, see below | | route-4 |
+| `clk_core` insertion | 350 ps | 346.0 ps at SS (243.5 at FF), late with derate | 4.0 ps | route-4, `make clock-report` |
+| `clk_core` skew | 80 ps | 60.6 ps at SS, 51.7 ps at FF, the transmit branch included | 19.4 ps | route-4, `make clock-report` |
+| `tx_clk` pin arrival | 420 ps | 410.5 ps at SS, transmit flip-flops at 297.1 ps | 9.5 ps | route-4, `make clock-report` |
+| Port skew | 50 ps at SS | 25.8 ps on `clk_core`, 36.3 ps on `rx_clk` | 13.7 ps | route-4, `signoff run` |
+| Receive lane skew | 30 ps over 13 lanes | 2.3 ps; every lane within 68.7 ps of the window's center (limit 140) | 27.7 ps | route-4, `make clock-report` |
+| Transmit pin skew | 40 ps over 7 pins | 25.2 ps at SS | 14.8 ps | route-4, `make clock-report` |
+| Receive pins to channelizer input | at most 7 cycles, constant in a run | 5.99 to 7.00 cycles over 16 `rx_clk` phases and with 20 ps jitter, constant in every run | 0 cycles | route-4, `make rx-latency` |
+| Clock gating | 90% of `clk_core` flops behind gates in the first two levels | 99.97% | 9.97 points | route-4, `make gating-depth` |
+| Idle power | at most 15% of full load | 12.56% (2.00 of 15.94 mW, TT, extracted parasitics) | 2.44 points | route-4, `make power-ratio` |
+| Static IR drop | 3% per rail | 2.05% (VDD, 14.4 mV) and 1.29% (VSS, 9.1 mV), 82.6 mW at TT | 0.95 points | route-4, `signoff run` |
+| Control outputs after reset | none unknown in a four-state simulation | none unknown (Icarus, resets at their minimum lengths) | met | route-4, `make reset-sim` |
+| Scan flush | every bit through every chain | all ten chains of the final netlist | met | route-4, `make scan-flush` |
+| Coverage | 90% of lines and branches | 99.2% of lines, 96.7% of branches | 6.7 points | route-4, `signoff run` |
+| Mutants | 85% and 70% caught | 96.7% and 95.0%; two survivors, one unreachable and one equivalent | 11.7 points | route-4, `signoff run` |
 
 `SOLVER_PIPES` is 1. The first synthesis gave 53,069 cells at one pipeline, 58,890 at two and 67,590 at three, all
 above the planned 50,000 before placement buffering, so one pipeline comes nearest.
 
 Known weaknesses:
 
-- The slew miss above. The ECO's fix passed sign-off's electrical check on a copy of route-3's build, but a whole
-  run has not confirmed it.
-- Insertion (4.0 ps to spare), the `tx_clk` pin (9.5 ps) and hold at FF (3.3 ps) are thin. The solver's and
+- Insertion (4.0 ps to spare), the `tx_clk` pin (9.5 ps), hold at FF (3.3 ps) and the clock slew at TT (57.8 ps
+  against 60, at `u_solver.u_reciprocal.base[12]`) are thin; a run that moves placement can miss them. The solver's and
   channelizer's registers spread beyond their columns, since the logic columns keep the plan's 60 : 44 : 23 while
   the west column is two-thirds empty, and the solver's farthest leaves set the insertion delay.
 - The mutant check passes with two survivors: the saturation at exponent 7, which no input at the pins reaches,
   and a spurious bank read after reset, which was shown equivalent at the slice's outputs (`runs/mutants.rst`).
-- Detailed routing takes 1 h 23 min on 8 threads (route-3). Halving the grid's via stacks cut the first pass's
+- Detailed routing takes 1 h 23 min (route-3) to 1 h 33 min (route-4, the same routing) on 8 threads. Halving the grid's via stacks cut the first pass's
   markers by only 6%; most sit on M2 and M3 at the cells' pins.
 - The flow's two-corner sessions give `tx_clk` one latency for both corners, so they leave the transmit lanes to
   one-corner sessions, which match sign-off (`runs/route3.rst`).
 - The flow reads the SDC before any parasitics, so its port budgets count from another reference register than
   sign-off's, up to 6.4 ps apart on 97 port endpoints (`runs/hold_correlation.rst`).
 - The timing ECO swaps threshold-voltage flavors only, so it can't slow a path of RVT cells or a scan input fed
-  straight from a flip-flop; in route-3 it left 8 endpoints under its 10 ps hold margin, the worst at 3.3 ps.
+  straight from a flip-flop; in route-4, as in route-3, it left 8 endpoints under its 10 ps hold margin, the worst at 3.3 ps.
 - Synthesis drops the names of 691 delay-line and twiddle bits, which the rtl check then covers by random runs
   instead of proof.
 - Sign-off's drop analysis gives each 64x64 register file 7.5 mW and each 2048x39 bank 8.8 mW (its scripts in
@@ -84,9 +84,10 @@ also in the register files' own M7 straps.
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs a clean-checkout run that passes sign-off first, then `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of the release commit. `make views` already builds every hand-off view
-(`doc/integration.rst`), and built all 13 from route-3's final database.
+Release 1.0 is not made yet. Route-4 passed sign-off and its record is committed (`853f859`); the release needs
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of the release commit, with every release bar met and the
+figures within 2% of the record. `make views` builds every hand-off view (`doc/integration.rst`), and built all
+13 from route-4's final database in 302 s.
 
 ## RTL freeze
 
@@ -97,7 +98,7 @@ The RTL changed at commit `2d224b1`, with its check in `261afdc`. Route-2's wors
 at the solver's slot phase, one bit of which drove 895 inputs through a buffer chain 15 deep, so the solver now holds
 seven copies of `phase`, one for each group of loads, with no change of function (design review row F1,
 `runs/phase_copies.rst`). The change passed the bench, coverage, mutants, unit tests and reset simulation and was
-synthesized, and route-3 took it through the layout flow: the worst setup path is now 9.9 ps inside the solver's
+synthesized, and route-3 and route-4 took it through the layout flow: the worst setup path is now 9.9 ps inside the solver's
 multiplier.
 
 ## Tools
@@ -127,8 +128,8 @@ The full run is:
 It builds every result from the committed files to GDS (`build/flow/6_final.odb` and `6_final.gds`), runs the whole
 `signoff run signoff/lugano_cal.toml` into `build/signoff/full/`, and runs the project's own checks on the final
 database and netlist, three at a time, each even when another fails, and then builds the views. It fails if
-`signoff`, any own check or the views do. Route-3 took 2 h 40 min on 8 threads from a clean checkout: 1 h 58 min from
-synthesis to GDS, 1 h 23 min of it in detailed routing, 37 minutes of sign-off and own checks, and 5 minutes of views.
+`signoff`, any own check or the views do. Route-4 took 2 h 50 min on 8 threads from a clean checkout: 2 h 08 min from
+synthesis to GDS, 1 h 33 min of it in detailed routing, 38 minutes of sign-off and own checks, and 5 minutes of views.
 
 Other targets:
 
