@@ -991,3 +991,69 @@ RTL freeze
 The RTL is frozen at commit ``a7a36fa``, the last change to ``rtl/``, which the first full pass through layout and
 sign-off was run on. From then on an RTL change needs a reason from a report, a review or a failing test, recorded
 in ``runs/`` or in the design review.
+
+Measured results
+----------------
+
+Run route-4, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``709e2ae`` with 8 threads, passed
+sign-off and every own check. Its figures against this specification's limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 30 14
+
+   * - Figure
+     - Limit
+     - Route-4
+     - Margin
+   * - Setup at SS, hold at FF (sign-off)
+     - 0 ps
+     - 9.9 ps and 3.3 ps
+     - 9.9 and 3.3 ps
+   * - Slew, clock slew at TT (sign-off)
+     - 320 ps, 60 ps
+     - 292.9 ps, 57.8 ps
+     - 27.1 and 2.2 ps
+   * - ``clk_core`` insertion and skew at SS
+     - 350 ps, 80 ps
+     - 346.0 ps, 60.6 ps
+     - 4.0 and 19.4 ps
+   * - ``tx_clk`` pin at SS
+     - 420 ps
+     - 410.5 ps
+     - 9.5 ps
+   * - Port skew at SS, ``clk_core`` and ``rx_clk`` (sign-off)
+     - 50 ps
+     - 25.8 and 36.3 ps
+     - 13.7 ps
+   * - Receive lane skew, transmit pin skew at SS
+     - 30 ps, 40 ps
+     - 2.3 ps, 25.2 ps
+     - 27.7 and 14.8 ps
+   * - Receive latency
+     - 7 cycles
+     - 5.99 to 7.00 cycles
+     - 0 cycles
+   * - Gated flip-flops in the first two levels
+     - 90%
+     - 99.97%
+     - 9.97 points
+   * - Idle over full-load standard-cell power (TT)
+     - 15%
+     - 12.56% (2.00 of 15.94 mW)
+     - 2.44 points
+   * - Static drop, VDD and VSS (sign-off)
+     - 3%
+     - 2.05% and 1.29%
+     - 0.95 points
+   * - Utilization, SLVT share
+     - 52 +- 2%, 35%
+     - 51.41%, 11.27% of 58,560 cells
+     - 1.41 and 23.7 points
+   * - Die
+     - 50,280 to 51,290 um2, 170.6 to 171.3 um tall
+     - 297.108 x 170.91 um, 50,779 um2
+     - inside
+
+The README's targets table gives every target with its measuring script, and ``runs/route4.rst`` the worst path of
+each mode and corner.

@@ -57,22 +57,34 @@ the changes that led to it in `runs/route3.rst`.
 `SOLVER_PIPES` is 1. The first synthesis gave 53,069 cells at one pipeline, 58,890 at two and 67,590 at three, all
 above the planned 50,000 before placement buffering, so one pipeline comes nearest.
 
-Known weaknesses:
+## Release 1.0
+
+Release 1.0 is not made yet. Route-4 passed sign-off and its record is committed (`853f859`); the release needs
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of the release commit, with every release bar met and the
+figures within 2% of the record. `make views` builds every hand-off view (`doc/integration.rst`), and built all
+13 from route-4's final database in 302 s.
+
+### What stays open
+
+What the release leaves open, or meets with a thin margin:
 
 - Insertion (4.0 ps to spare), the `tx_clk` pin (9.5 ps), hold at FF (3.3 ps) and the clock slew at TT (57.8 ps
-  against 60, at `u_solver.u_reciprocal.base[12]`) are thin; a run that moves placement can miss them. The solver's and
-  channelizer's registers spread beyond their columns, since the logic columns keep the plan's 60 : 44 : 23 while
-  the west column is two-thirds empty, and the solver's farthest leaves set the insertion delay.
+  against 60, at `u_solver.u_reciprocal.base[12]`) are thin; a run that moves placement can miss them. The
+  solver's and channelizer's registers spread beyond their columns, since the logic columns keep the plan's
+  60 : 44 : 23 while the west column is two-thirds empty, and the solver's farthest leaves set the insertion delay.
 - The mutant check passes with two survivors: the saturation at exponent 7, which no input at the pins reaches,
   and a spurious bank read after reset, which was shown equivalent at the slice's outputs (`runs/mutants.rst`).
-- Detailed routing takes 1 h 23 min (route-3) to 1 h 33 min (route-4, the same routing) on 8 threads. Halving the grid's via stacks cut the first pass's
-  markers by only 6%; most sit on M2 and M3 at the cells' pins.
+- Detailed routing takes 1 h 23 min (route-3) to 1 h 33 min (route-4, the same routing) on 8 threads. Halving the
+  grid's via stacks cut the first pass's markers by only 6%; most sit on M2 and M3 at the cells' pins.
 - The flow's two-corner sessions give `tx_clk` one latency for both corners, so they leave the transmit lanes to
   one-corner sessions, which match sign-off (`runs/route3.rst`).
 - The flow reads the SDC before any parasitics, so its port budgets count from another reference register than
   sign-off's, up to 6.4 ps apart on 97 port endpoints (`runs/hold_correlation.rst`).
 - The timing ECO swaps threshold-voltage flavors only, so it can't slow a path of RVT cells or a scan input fed
-  straight from a flip-flop; in route-4, as in route-3, it left 8 endpoints under its 10 ps hold margin, the worst at 3.3 ps.
+  straight from a flip-flop; in route-4, as in route-3, it left 8 endpoints under its 10 ps hold margin, the worst
+  at 3.3 ps.
+- The stages run at 8 threads, set in `flow/settings.tcl` so that runs repeat exactly; `FLOW_THREADS` in
+  `flow/flow.mk` reaches only OpenROAD's command line, which the stages then override.
 - Synthesis drops the names of 691 delay-line and twiddle bits, which the rtl check then covers by random runs
   instead of proof.
 - Sign-off's drop analysis gives each 64x64 register file 7.5 mW and each 2048x39 bank 8.8 mW (its scripts in
@@ -81,13 +93,6 @@ Known weaknesses:
 The power grid keeps M7 straps, a pair every 14.4 um, under the M8 and M9 mesh, because stacks from the rails
 straight to M9 failed the grid check (specification, Power grid). This puts some supply metal on M7, a signal layer,
 also in the register files' own M7 straps.
-
-## Release 1.0
-
-Release 1.0 is not made yet. Route-4 passed sign-off and its record is committed (`853f859`); the release needs
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of the release commit, with every release bar met and the
-figures within 2% of the record. `make views` builds every hand-off view (`doc/integration.rst`), and built all
-13 from route-4's final database in 302 s.
 
 ## RTL freeze
 
