@@ -9,7 +9,9 @@ needs at its boundary and what its hand-off views contain. The behavior at the p
 specification, and how the block is built in the specification.
 
 The figures below come from run route-4, the ``make signoff`` from a clean checkout on the 297.1 x 170.91 um die
-that signed the block off (``SIGNOFF PASS``, with every own check passing).
+that signed the block off (``SIGNOFF PASS``, with every own check passing). Release 1.0 is commit ``853f859``,
+whose release run (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout) rebuilt the same final database
+and passed the release bars.
 
 Link pins
 ---------

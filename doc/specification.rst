@@ -996,7 +996,8 @@ Measured results
 ----------------
 
 Run route-4, ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of ``709e2ae`` with 8 threads, passed
-sign-off and every own check. Its figures against this specification's limits:
+sign-off and every own check, and the release run of release 1.0 (commit ``853f859``, ``--release``) rebuilt the
+same final database and passed the release bars. Route-4's figures against this specification's limits:
 
 .. list-table::
    :header-rows: 1

@@ -123,6 +123,14 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - 0
      - 15,460 markers after the first pass, none after the nineteenth (as route-3); slew 292.9 ps after the ECO
      - 297.1 x 170.91 um, 51.4%, 58,560 cells
+   * - release
+     - GDS, whole sign-off with the release bars from a clean checkout
+     - +9.9 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, FF)
+     - 0
+     - the same routed database as route-4
+     - as route-4
 
 The route-2 to route-4 rows read sign-off's own timing of the final database, one corner a session on its
 extraction. ``runs/signoff.csv`` holds the figures of route-4's sign-off, written by ``signoff run --record`` through

@@ -118,4 +118,21 @@ Each own check ran on the final database or its netlist in the same ``make signo
 334.9 ps), the SLVT and LVT counts (one cell moved) and full-load power (15.9400 mW, from 15.9398) changed;
 every other figure of sign-off and of the own checks read the same.
 
-Not run: the release bars (``--release``), which need this record committed first.
+Release run
+-----------
+
+The release run was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ``853f859`` (``709e2ae`` with this
+run's ``runs/signoff.csv``), with ``build/`` linked to an empty folder and 8 threads, in 2 h 43 min (views in 277 s). It ended::
+
+    SIGNOFF PASS lugano_cal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and its record check read::
+
+    record: 24 of 24 items passed; setup_slack_ns 0.00993 and hold_slack_ns 0.003321, each recorded as such (within 0.02)
+
+Its routed database (``7_2_route.odb``) has the same MD5 sum as route-4's, and so do every database up to the tree
+and the route guides. The global-route database alone differed in its bytes (one count in its internal data was one
+lower), with the same instances, places, guides and reports; detailed routing then gave the same database. Every
+own check passed and printed every figure as route-4 did, and ``make views`` built all 13 views. The final
+database (``6_final.odb``) has route-4's MD5 sum; the GDS differs only in the dates of its library and structure
+headers.

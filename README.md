@@ -17,7 +17,8 @@ grey). `runs/route_gds.png` shows every layer of its GDS.
 The design is **signed off** at commit `709e2ae`. Run route-4, `make signoff SIGNOFF_ARGS=--record` on a fresh
 clone of `709e2ae` with `build/` linked to an empty folder and 8 threads, ended `SIGNOFF PASS lugano_cal: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of the same run
-passed (`runs/route4.rst`). `runs/signoff.csv` holds its figures. Nothing is pending. `lugano_cal` is one flat
+passed (`runs/route4.rst`). `runs/signoff.csv` holds its figures, and the release run then passed the release
+bars on commit `853f859`, release 1.0 (below). Nothing is pending. `lugano_cal` is one flat
 level, so the `signoff run` on it is the run at every level. Route-3, the clean run before it, failed on one net's
 slew, which the ECO stage now mends; route-2 passed in a working tree at an outline that the limits no longer
 accept.
@@ -59,14 +60,37 @@ above the planned 50,000 before placement buffering, so one pipeline comes neare
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Route-4 passed sign-off and its record is committed (`853f859`); the release needs
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of the release commit, with every release bar met and the
-figures within 2% of the record. `make views` builds every hand-off view (`doc/integration.rst`), and built all
-13 from route-4's final database in 302 s.
+Release 1.0 is commit `853f859`: the RTL and flow of `709e2ae` with route-4's sign-off record. Two runs from fresh
+clones, each with `build/` linked to an empty folder and 8 threads, sign it off:
+
+- Route-4, `make signoff SIGNOFF_ARGS=--record` on `709e2ae`, ended `SIGNOFF PASS lugano_cal: 28 passed`, and
+  every own check of the same run passed (`runs/route4.rst`).
+- The release run, `make signoff SIGNOFF_ARGS=--release` on `853f859`, started at 05:20 UTC on 2026-12-26, ended
+  `SIGNOFF PASS lugano_cal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` in 2 h 43 min,
+  with the record check within 2% of `runs/signoff.csv` and every own check passing (`runs/route4.rst`, Release
+  run). It rebuilt route-4's final database bit for bit.
+
+Closed: every target of the table above with the margin given there, sign-off's checks with nothing pending, the
+project's own checks, and the views. The commits after `853f859` change only records and documents.
+
+`make views` builds the hand-off views from `build/flow/6_final.odb` into `build/views/`, and `make signoff` builds
+them too; the release run built all 13:
+
+| View | Files |
+|---|---|
+| Layout | `lugano_cal.gds` (the flow's final stream) |
+| Abstract | `lugano_cal.lef` (size, pins on their layers and sides, obstructions) |
+| Timing models | `lugano_cal_func_SS.lib`, `_TT`, `_FF` and `lugano_cal_shift_SS.lib`, `_TT`, `_FF` |
+| Netlists | `lugano_cal.v` without and `lugano_cal_power.v` with supply pins |
+| Parasitics | `lugano_cal.spef` (the kit's one set of extraction rules) |
+| Constraints | `lugano_cal_func.sdc`, `lugano_cal_shift.sdc`, plain commands |
+
+None of them is committed. `doc/integration.rst` says what each is, which corner and mode it models, and what the
+integrator must balance against.
 
 ### What stays open
 
-What the release leaves open, or meets with a thin margin:
+What release 1.0 leaves open, or meets with a thin margin:
 
 - Insertion (4.0 ps to spare), the `tx_clk` pin (9.5 ps), hold at FF (3.3 ps) and the clock slew at TT (57.8 ps
   against 60, at `u_solver.u_reciprocal.base[12]`) are thin; a run that moves placement can miss them. The
