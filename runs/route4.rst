@@ -2,8 +2,8 @@ Route-4: sign-off from a clean checkout
 =======================================
 
 Route-4 ran ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``709e2ae``, with ``build/`` linked to an
-empty folder and 8 threads, from synthesis to the views in 2 h 50 min (2 h 08 min from synthesis to GDS, 38 min of sign-off and own checks, 5 min of views). The flow is route-3's with the ECO stage's slew
-mend (``flow/eco_pass.tcl``); nothing else changed in the committed files that the stages read. It ended::
+empty folder and 8 threads, from synthesis to the views in 2 h 50 min (2 h 08 min from synthesis to GDS, 38 min of
+sign-off and own checks, 5 min of views). The flow is route-3's with the ECO stage's slew mend (``flow/eco_pass.tcl``); nothing else changed in the committed files that the stages read. It ended::
 
     SIGNOFF PASS lugano_cal: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -122,7 +122,8 @@ Release run
 -----------
 
 The release run was ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ``853f859`` (``709e2ae`` with this
-run's ``runs/signoff.csv``), with ``build/`` linked to an empty folder and 8 threads, in 2 h 43 min (views in 277 s). It ended::
+run's ``runs/signoff.csv``), with ``build/`` linked to an empty folder and 8 threads, in 2 h 43 min (views in
+277 s). It ended::
 
     SIGNOFF PASS lugano_cal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
