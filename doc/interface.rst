@@ -192,8 +192,9 @@ read 0, and writes to them and to read-only registers are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x4C43_01pp
-     - [31:16] 0x4C43, [15:8] version 1, [7:0] ``SOLVER_PIPES`` (pp, 0x02 by default)
+     - 0x4C43_02pp
+     - [31:16] 0x4C43, [15:8] version 2 (1 on release 1.0), [7:0] ``SOLVER_PIPES`` (pp, 0x01 by default and in
+       the built block)
    * - 0x01
      - CONTROL
      - WO
@@ -231,6 +232,17 @@ read 0, and writes to them and to read-only registers are ignored.
      - RO
      - 0
      - [5:0] element being measured, [12:8] bin being solved
+   * - 0x08
+     - MASK_LOW
+     - RW
+     - 0
+     - [31:0] exclude elements 0 to 31, bit i for element i. Bit 0 (element 0, the reference) reads 0 and ignores
+       writes.
+   * - 0x09
+     - MASK_HIGH
+     - RW
+     - 0
+     - [31:0] exclude elements 32 to 63, bit i for element 32 + i
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -271,6 +283,17 @@ read 0, and writes to them and to read-only registers are ignored.
    * - 14
      - ABORTED
      - A busy run ended early, by ABORT, SLIP or OVERFLOW
+
+Release 1.1 adds the element mask, MASK_LOW and MASK_HIGH. On release 1.0 both addresses read 0 and ignore
+writes. Set a bit for an element that production test found faulty. The pilot still transmits for it and the
+measurement is unchanged, but the solve leaves it out. Every pair with an excluded element on either side is
+treated as a missing pair, as at the grid's edge, so it is never considered, never checked against FLOOR and never
+sets WEAK_PAIR. An excluded element is never updated and all its taps are 0. UNCONNECTED is set only for an element
+that is not excluded and that the propagated start missed. A run uses the mask that it sampled at START, as it does
+DWELL, SWEEPS and FLOOR. If the mask cuts the grid, the elements that lose every usable path to element 0 read 0
+taps and set UNCONNECTED. The solve keeps one update slot for every element, masked or not, so the solve time and
+UPDATE_CYCLES do not depend on the mask, while the propagated start is shorter by the updates that it skips. A core reset returns MASK_LOW and MASK_HIGH to 0 with the other
+registers, and a receive reset or a register port reset leaves them unchanged.
 
 START clears no sticky bit, so clear them before a run if you want them per run. PROGRESS and UPDATE_CYCLES keep
 their last values after a run, except that the bin field of PROGRESS returns to 0 after an abort. With SWEEPS at 0
@@ -561,9 +584,9 @@ Where requests meet
      - The word that the table holds when the read reaches it, from this run or an earlier one
    * - Register read during a run
      - Returns live values (BUSY, SOLVING, LINK_LOCKED, PROGRESS) and the sticky bits set so far
-   * - DWELL, SWEEPS or FLOOR written during a run
-     - Accepted, and read back at once. The running run keeps its shadow copies, and the new value takes effect
-       at the next START.
+   * - DWELL, SWEEPS, FLOOR, MASK_LOW or MASK_HIGH written during a run
+     - Accepted, and read back at once. The running run keeps its shadow copies, taken at its START, and the new
+       value takes effect at the next START. This holds during the measurement and during the solve.
    * - STATUS write of 1 during a run
      - Clears the sticky bits written with 1. If an event sets a bit in the same cycle as its clear, the bit ends
        set.

@@ -122,7 +122,8 @@ Calibration run
 A write of START to the CONTROL register begins a run when the block is not busy. The run goes through these
 phases:
 
-1. START sets BUSY, copies DWELL, SWEEPS and FLOOR into shadow registers and enables the receive FIFO storage.
+1. START sets BUSY, copies DWELL, SWEEPS, FLOOR and the element mask into shadow registers and enables the receive
+   FIFO storage.
 2. The run waits until the receive link is locked (LINK_LOCKED), then measures elements 0 to 63.
 3. When the last frame of element 63 has passed the channelizer and the accumulator, and the channelizer, the
    accumulator and the solver have all been idle for 8 cycles, the solve begins and SOLVING is set. The solver works
@@ -344,7 +345,7 @@ For element e and each direction d whose bit is set in e's neighbor mask, with n
 ``b = C(e→n) = bank_d[e * 32 + k]`` and ``a = C(n→e) = bank_opposite(d)[n * 32 + k]``. The 4-bit neighbor mask is
 decoded from the row and column. Bit d is set when the neighbor in direction d exists, so corner elements have two
 pairs, edge elements three and the others four. The words of a missing pair are read at a wrapped address and
-ignored.
+ignored. From release 1.1 the element mask removes more pairs (section Element mask).
 
 Each update considers a set of pairs, which each pass below defines. A considered pair is usable when its a word is
 not zero and ``|a|^2 >= FLOOR * 2^16``, where ``|a|^2`` is the exact integer ``(aI^2 + aQ^2) * 4^E`` of the full
@@ -404,6 +405,36 @@ beside the other words of that update) may take a value in a sweep.
 At three pipelines an update needs four neighbor estimates in three cycles, more than one read port gives. The
 solver therefore keeps a 17-word register window of old estimates (elements e - 8 to e + 8) and reads one estimate
 word per update at every pipeline count.
+
+Element mask
+~~~~~~~~~~~~
+
+Release 1.1 adds the element mask, a functional ECO on release 1.0. A faulty element that still transmits strongly
+passes FLOOR, so through its pairs it would corrupt its neighbors' estimates, and through propagation and the sweeps
+elements beyond them. MASK_LOW and MASK_HIGH (the interface specification, section Registers) exclude such
+elements, and START copies them into a 64-bit shadow with bit 0 always 0. The run uses only the shadow.
+
+An excluded element has no present pair, and the pair of element e in direction d is present only when the
+neighbor exists and neither e nor the neighbor is excluded. Everything else follows from the passes as they stand:
+
+* Propagation never updates an excluded element, because it has no present pair, so it stays invalid with
+  ``x = 0``. Its neighbors never consider a pair with it.
+* A sweep keeps its update slot but considers no pair, so the update has no result and the element keeps
+  ``x = 0``, which both estimate files then hold.
+* Normalization gives ``x(e) conj(x(0)) / |x(0)|^2 = 0``, so every tap of an excluded element is the word 0.
+* WEAK_PAIR comes only from considered pairs, so no pair with an excluded element sets it.
+* At the end of propagation UNCONNECTED is set when an element is neither valid nor excluded.
+
+A mask that cuts the grid leaves each region without a usable path to element 0 at 0, with its taps at 0, and sets
+UNCONNECTED, as a cut by weak pairs does. A mask that excludes every neighbor of element 0 leaves element 0 alone, so
+its tap is 1.0 and all others are 0. The propagation skips an excluded element as it skips a valid one, in 2
+cycles, so a mask shortens the propagated start. Each sweep and the normalization still spend one slot on every
+element, so UPDATE_CYCLES and the throughput do not change.
+
+The solver looks the mask up one cycle ahead, as it looks up the valid bits. A register of four present bits is
+loaded from the cursor's geometric neighbor mask and the five shadow bits of the element and its neighbors, and
+the issue logic reads only that register. The lookup therefore adds no gate to the issue path. An issue already
+waits one cycle after every cursor move for the valid bits, and the present bits come at the same edge.
 
 Normalization and taps
 ~~~~~~~~~~~~~~~~~~~~~~
