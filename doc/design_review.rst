@@ -3,7 +3,9 @@ Lugano-CAL design review
 
 Rows R1 to R13 are the faults found when concrete cases were worked through the plan before any design work, and
 rows S1 to S4 were found later by reading the plan. Every adopted fix is part of the specification. Row F1 is an RTL
-change after the freeze, and it gives the report line that is its reason.
+change after the freeze, and it gives the report line that is its reason. Rows E1 to E5 are the faults found when the
+element mask of release 1.1, a functional ECO, was reviewed the same way from the statement of work and the changed
+specification, before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +159,40 @@ change after the freeze, and it gives the report line that is its reason.
      - An assertion in the solver that every copy equals ``phase`` in every cycle after reset, active in every
        testbench run, the solver's unit test and the reset simulation. Fanout and buffer depth of each copy in the
        phase copies record.
+   * - E1
+     - Masking element 1 leaves elements 2 to 7 to the backward pass, so each bin takes a third propagation pass
+       and the solve gets longer, while the change said that a mask only shortens the propagated start and that the
+       solve time does not depend on the mask.
+     - medium
+     - The specification says that the propagated start depends on the mask as it depends on weak pairs, and that
+       only the sweeps, the normalization and UPDATE_CYCLES are independent of it.
+     - Testbench runs mask and mask_shadow, which check UPDATE_CYCLES at 63 update periods on masked runs. No test
+       measures the propagation time.
+   * - E2
+     - With element 27 masked, step 3 of the propagated start and the STATUS description of UNCONNECTED still set
+       UNCONNECTED for an element that is never valid, while the element mask section said it stays clear.
+     - medium
+     - Step 3 and the UNCONNECTED row name only elements that are not excluded.
+     - Testbench run mask (case mask_edges leaves UNCONNECTED and WEAK_PAIR clear, case mask_cut sets UNCONNECTED
+       with the cut-off block's taps at 0)
+   * - E3
+     - With element 63 masked and "an excluded element is never updated", the last update of a sweep would be
+       element 62's, so UPDATE_CYCLES could read 496 instead of 504 at one pipeline.
+     - medium
+     - An excluded element keeps its issue slot, which counts for UPDATE_CYCLES. Its update considers no pair and
+       its estimate never changes from 0.
+     - Testbench runs mask and mask_shadow check UPDATE_CYCLES on masked runs. No case masks element 63.
+   * - E4
+     - Rule 2 of the propagated start updated every invalid element with a valid neighbor, so a masked element
+       next to a valid one would take an update slot with no pair in every pass.
+     - low
+     - Rule 2 updates an invalid element only when one of its present pairs has a valid neighbor.
+     - Testbench run mask (exact taps and status of the masked cases), the solver's unit test against the model
+       with masks
+   * - E5
+     - At SWEEPS 0 after an unmasked run, the estimate file still holds a masked element's old estimate, and only
+       the first sweep was said to read never-set elements as 0, so the normalization could write a nonzero tap.
+     - low
+     - Every read of an element that propagation never set returns 0 in the first sweep, and in the
+       normalization at SWEEPS 0.
+     - The solver's unit test against the model with masks. No bench case runs a mask at SWEEPS 0.

@@ -278,8 +278,8 @@ read 0, and writes to them and to read-only registers are ignored.
      - A present pair was below the floor in some bin and was not used
    * - 13
      - UNCONNECTED
-     - The propagated start of some bin missed an element (the specification, section Start by propagation). An
-       element with no usable path to element 0 is always missed, and its taps are 0.
+     - The propagated start of some bin missed an element that is not excluded (the specification, section Start by
+       propagation). Such an element with no usable path to element 0 is always missed, and its taps are 0.
    * - 14
      - ABORTED
      - A busy run ended early, by ABORT, SLIP or OVERFLOW
@@ -288,11 +288,12 @@ Release 1.1 adds the element mask, MASK_LOW and MASK_HIGH. On release 1.0 both a
 writes. Set a bit for an element that production test found faulty. The pilot still transmits for it and the
 measurement is unchanged, but the solve leaves it out. Every pair with an excluded element on either side is
 treated as a missing pair, as at the grid's edge, so it is never considered, never checked against FLOOR and never
-sets WEAK_PAIR. An excluded element is never updated and all its taps are 0. UNCONNECTED is set only for an element
+sets WEAK_PAIR. An excluded element keeps its update slots, but its estimate never changes from 0 and all its taps
+are 0. UNCONNECTED is set only for an element
 that is not excluded and that the propagated start missed. A run uses the mask that it sampled at START, as it does
 DWELL, SWEEPS and FLOOR. If the mask cuts the grid, the elements that lose every usable path to element 0 read 0
-taps and set UNCONNECTED. The solve keeps one update slot for every element, masked or not, so the solve time and
-UPDATE_CYCLES do not depend on the mask, while the propagated start is shorter by the updates that it skips. A core reset returns MASK_LOW and MASK_HIGH to 0 with the other
+taps and set UNCONNECTED. The sweeps and the normalization keep one update slot for every element, masked or not, so their time and
+UPDATE_CYCLES do not depend on the mask. The propagated start depends on the mask as it depends on weak pairs. A core reset returns MASK_LOW and MASK_HIGH to 0 with the other
 registers, and a receive reset or a register port reset leaves them unchanged.
 
 START clears no sticky bit, so clear them before a run if you want them per run. PROGRESS and UPDATE_CYCLES keep

@@ -145,7 +145,7 @@ move element 0's first frame into the marker blanking.
 OVERFLOW is set by any overflow pulse, in a run or not, while ABORTED is set only when a run was busy.
 
 The measurement takes ``64 * (DWELL + 2) * 128`` core cycles, 49.2 us at the reset value of DWELL (4) and 1.06 ms
-at DWELL 128. The solve time depends on the data and on SWEEPS. Each propagation update waits for the one before it
+at DWELL 128. The solve time depends on the data, on SWEEPS and on the element mask. Each propagation update waits for the one before it
 to finish, about 30 cycles with two pipelines, and the scan of an element that needs no update takes 2 cycles. A
 sweep takes 72 issue slots (8 to fill the estimate window, then 64 updates) plus the pipeline drain, and the
 normalization pass 64 slots plus the drain. In the solver's unit test a full solve of consistent data at SWEEPS 0
@@ -378,10 +378,11 @@ the sweeps. The start is built as follows.
 
 1. ``x(0) = 1`` and element 0 is valid. Every other element is invalid with ``x = 0``.
 2. Passes alternate forward (e = 0 to 63) and backward (e = 63 to 0), starting forward. In a pass, every invalid
-   element with at least one valid neighbor is updated, considering the present pairs whose neighbor is valid at
-   that moment. If the update has a result, the element takes it and becomes valid at once, so later elements of the
+   element with at least one present pair whose neighbor is valid is updated, considering the present pairs whose
+   neighbor is valid at that moment. If the update has a result, the element takes it and becomes valid at once, so later elements of the
    same pass already see it.
-3. Passes repeat until one sets nothing. If an element is still invalid then, UNCONNECTED is set.
+3. Passes repeat until one sets nothing. If an element that is not excluded (section Element mask) is still
+   invalid then, UNCONNECTED is set.
 
 Each propagation update waits for the one before it to finish, since the next may need its result. A full grid is
 set by the first forward pass, because every element except 0 has a valid north or west neighbor by then, and the
@@ -397,7 +398,8 @@ Propagation works in place on ``u_estimate_a``, the first sweep reads it, and th
 written last. The new estimate is the mean of the old estimate and the update, ``x_new(e) = (x_old(e) + u(e)) / 2``,
 and an update without a result keeps ``x_old(e)``.
 
-Elements that propagation never set read as 0 in the first sweep and are updated like the others. An element with
+Elements that propagation never set read as 0 in the first sweep, and in the normalization pass at SWEEPS 0, and
+are updated like the others. An element with
 no usable path to element 0 stays at 0, because its usable pairs lead only to other such elements, and its taps are
 0. An element that propagation missed only because its update's denominator came out as 0 (its a words too small
 beside the other words of that update) may take a value in a sweep.
@@ -417,10 +419,10 @@ elements, and START copies them into a 64-bit shadow with bit 0 always 0. The ru
 An excluded element has no present pair, and the pair of element e in direction d is present only when the
 neighbor exists and neither e nor the neighbor is excluded. Everything else follows from the passes as they stand:
 
-* Propagation never updates an excluded element, because it has no present pair, so it stays invalid with
-  ``x = 0``. Its neighbors never consider a pair with it.
-* A sweep keeps its update slot but considers no pair, so the update has no result and the element keeps
-  ``x = 0``, which both estimate files then hold.
+* Propagation never updates an excluded element, because it has no present pair, so it stays invalid and reads
+  as 0. Its neighbors never consider a pair with it.
+* A sweep still issues its update slot, which counts for UPDATE_CYCLES, but the update considers no pair. It has no
+  result, so the element keeps ``x = 0``, and every sweep writes that 0 to the file it writes.
 * Normalization gives ``x(e) conj(x(0)) / |x(0)|^2 = 0``, so every tap of an excluded element is the word 0.
 * WEAK_PAIR comes only from considered pairs, so no pair with an excluded element sets it.
 * At the end of propagation UNCONNECTED is set when an element is neither valid nor excluded.
@@ -428,8 +430,9 @@ neighbor exists and neither e nor the neighbor is excluded. Everything else foll
 A mask that cuts the grid leaves each region without a usable path to element 0 at 0, with its taps at 0, and sets
 UNCONNECTED, as a cut by weak pairs does. A mask that excludes every neighbor of element 0 leaves element 0 alone, so
 its tap is 1.0 and all others are 0. The propagation skips an excluded element as it skips a valid one, in 2
-cycles, so a mask shortens the propagated start. Each sweep and the normalization still spend one slot on every
-element, so UPDATE_CYCLES and the throughput do not change.
+cycles. The mask can still make the propagated start longer or shorter, as weak pairs can. Masking element 1 leaves
+elements 2 to 7 to the backward pass, so each bin takes a third pass. Each sweep and the normalization still spend one slot on every element, so the sweeps, the normalization,
+UPDATE_CYCLES and the throughput do not depend on the mask.
 
 The solver looks the mask up one cycle ahead, as it looks up the valid bits. A register of four present bits is
 loaded from the cursor's geometric neighbor mask and the five shadow bits of the element and its neighbors, and
