@@ -8,25 +8,45 @@ CHECK_ODB := build/flow/5_place.odb
 
 include flow/flow.mk
 include flow/views.mk
+include eco/mask.mk
 
-.PHONY: ci signoff signoff-run bench mutants coverage early cases unit
+.PHONY: ci ci-function ci-flow signoff signoff-run bench mutants coverage early cases unit
 
-# Continuous integration: function, reset simulation, flow through placement, early sign-off, floorplan and cell checks
+# Continuous integration: function of release 1.0 and of the ECO, reset simulations, flow through placement,
+# early sign-off, floorplan and cell checks
+# The function checks and the flow run side by side, and each runs even when the other fails.
 ci:
+	$(MAKE) --no-print-directory --keep-going --jobs 2 --output-sync=target ci-function ci-flow
+
+ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory eco-source
+	$(ECO_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/ci_mask
+	$(ECO_MAKE) reset-sim
+
+ci-flow:
 	$(MAKE) reset-sim
 	$(MAKE) place
 	$(SIGNOFF) --early $(FLOW_DIR)/5_place.odb --out build/signoff/ci_early
 	$(MAKE) check-floorplan
 	$(MAKE) cell-share
 
-# Sign-off: the flow from the committed files to GDS, the whole signoff run, the project's own checks and the views
-# The block is one flat level, so this run is the run at every level. The checks run three at a time and
-# each runs even when another fails; the views follow them. The target fails if any of them did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Sign-off: the flow from the committed files to GDS, the whole signoff run, the project's own checks and the views,
+# for release 1.0 and then for the element mask ECO on its final database
+# The block is one flat level, so this run is the run at every level. Release 1.0's checks and views run beside
+# the ECO's stages, three checks at a time; the ECO's checks and views follow. Each runs even when another
+# fails, and the target fails if any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan cell-share reset-sim clock-report gating-depth power-ratio scan-flush rx-latency
 signoff: $(FLOW_DIR)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory --keep-going --jobs 2 --output-sync=target release-checks eco || status=1; \
+	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target eco-signoff-run eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	exit $$status
+
+.PHONY: release-checks
+release-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target signoff-run $(OWN_CHECKS) \
 	  CHECK_ODB=$(FINAL_ODB) || status=1; \

@@ -181,7 +181,7 @@ specification, before its RTL was written.
      - medium
      - An excluded element keeps its issue slot, which counts for UPDATE_CYCLES. Its update considers no pair and
        its estimate never changes from 0.
-     - Testbench runs mask and mask_shadow check UPDATE_CYCLES on masked runs. No case masks element 63.
+     - Testbench run mask (case mask_cut excludes element 63 and must read UPDATE_CYCLES at 63 update periods)
    * - E4
      - Rule 2 of the propagated start updated every invalid element with a valid neighbor, so a masked element
        next to a valid one would take an update slot with no pair in every pass.
@@ -195,4 +195,5 @@ specification, before its RTL was written.
      - low
      - Every read of an element that propagation never set returns 0 in the first sweep, and in the
        normalization at SWEEPS 0.
-     - The solver's unit test against the model with masks. No bench case runs a mask at SWEEPS 0.
+     - Testbench run mask (case mask_reference runs at SWEEPS 0 after mask_edges left estimates of its excluded
+       elements in the file, and their taps must be 0), the solver's unit test against the model with masks
