@@ -1,0 +1,468 @@
+# Element mask ECO: placement, clocks, scan and repair of the new cells
+
+set stage_input build/flow/eco_1_patch.odb
+source flow/load.tcl
+source flow/transmit.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $build_dir/reports/eco_place.txt w]
+
+# Lock every placed cell, so that only the patch's cells move
+set frozen {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set frozen [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    lappend new_cells $inst
+  }
+}
+puts $report "cells to place: [llength $new_cells]"
+
+# Seed each new cell at the center of the placed pins on its nets, in rounds, so that chains of new cells follow
+proc pin_center {inst} {
+  set xs {}
+  set ys {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer isPlaced]} {
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach port [$net getBTerms] {
+      lassign [$port getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set waiting $new_cells
+for {set round 0} {$round < 20 && [llength $waiting]} {incr round} {
+  set seeded {}
+  set later {}
+  foreach inst $waiting {
+    set center [pin_center $inst]
+    if {[llength $center]} {
+      lappend seeded [list $inst {*}$center]
+    } else {
+      lappend later $inst
+    }
+  }
+  foreach entry $seeded {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set waiting $later
+}
+if {[llength $waiting]} {
+  error "place: [llength $waiting] new cells have no placed neighbor"
+}
+
+# Legalize the new cells among the locked ones
+detailed_placement
+check_placement
+
+# Hang each new register on the nearest leaf of its own clock tree
+# A leaf is a net of the tree that clocks registers; the tree's buffers and inverters lead to it from the
+# source, a clock gate's output or a clock port. Leaves behind another clock gate do not count.
+set clock_sources {}
+proc eco_cell {args} {}
+proc eco_pin {args} {}
+proc eco_endpoint {args} {}
+proc eco_remove {args} {}
+proc eco_clock {name pin kind source {source_pin {}}} {
+  dict set ::clock_sources $name [list $kind $source $source_pin]
+}
+source $::env(ECO_PATCH)
+set new_registers [lsort [lmap name [dict keys $clock_sources] {string map {[ \\[ ] \\]} $name}]]
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc tree_leaves {net} {
+  set leaves {}
+  set visited {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inversions
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    set clocks_registers 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        set clocks_registers 1
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && ![string match clkload* [$inst getName]]} {
+        set output [lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]
+        }
+      }
+    }
+    if {$clocks_registers && $inversions % 2 == 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_origin {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getLocation]
+    }
+  }
+  return [lindex [lmap port [$net getBTerms] {lrange [$port getFirstPinLocation] 1 2}] 0]
+}
+
+# A leaf that would take more than a few new registers gets sisters instead: buffers of its driver's type,
+# fed from its driver's input net and placed among the new registers, so that the new registers see about
+# the leaf's own insertion delay and the old leaf keeps its load.
+set direct_limit 6
+set cluster_size 16
+set clock_leaves {}
+set touched_nets {}
+set leaf_groups {}
+dict for {name spec} $clock_sources {
+  lassign $spec kind source source_pin
+  if {$kind eq "port"} {
+    set root [[$block findBTerm $source] getNet]
+  } else {
+    set root [[[$block findInst [db_name $source]] findITerm $source_pin] getNet]
+  }
+  set key [$root getName]
+  if {![dict exists $clock_leaves $key]} {
+    dict set clock_leaves $key [tree_leaves $root]
+    puts $report "clock source $source: [llength [dict get $clock_leaves $key]] leaves"
+  }
+  set flop [$block findInst [db_name $name]]
+  lassign [$flop getLocation] x y
+  set best {}
+  set best_distance {}
+  foreach leaf [dict get $clock_leaves $key] {
+    lassign [net_origin $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "place: no leaf of $source for $name"
+  }
+  dict lappend leaf_groups [$best getName] $flop
+}
+
+set sisters 0
+dict for {leaf_name flops} $leaf_groups {
+  set leaf [$block findNet $leaf_name]
+  if {[llength $flops] <= $direct_limit} {
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $leaf
+    }
+    dict set touched_nets $leaf_name 1
+    puts $report "clock: [llength $flops] new registers on leaf $leaf_name"
+    continue
+  }
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  set parent {}
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal]} {
+      set parent [$term getNet]
+      set input_pin [[$term getMTerm] getName]
+    }
+    if {[$term isOutputSignal]} {
+      set output_pin [[$term getMTerm] getName]
+    }
+  }
+  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
+  set clusters [expr {([llength $sorted] + $cluster_size - 1) / $cluster_size}]
+  set per_cluster [expr {([llength $sorted] + $clusters - 1) / $clusters}]
+  for {set start 0} {$start < [llength $sorted]} {incr start $per_cluster} {
+    set members [lrange $sorted $start [expr {$start + $per_cluster - 1}]]
+    set xs [lmap flop $members {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+    set buffer [odb::dbInst_create $block [$driver getMaster] [db_name "eco_mask.clkbuf_${sisters}_$leaf_name"]]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [db_name "eco_mask.clknet_${sisters}_$leaf_name"]]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    [$buffer findITerm $input_pin] connect $parent
+    [$buffer findITerm $output_pin] connect $net
+    foreach flop $members {
+      [$flop findITerm CLK] connect $net
+    }
+    lappend new_cells $buffer
+    incr sisters
+    puts $report "clock: [llength $members] new registers on a sister of leaf $leaf_name, driven from [$parent getName]"
+  }
+  dict set touched_nets [$parent getName] 1
+}
+
+# Legalize the clock buffers
+detailed_placement
+check_placement
+
+# Feed the new registers' scan enable from the nearest net of the scan enable tree, through a buffer a group
+# The patch put them on the scan_en port's net, which would cross the die; the buffers' own nets are new, so
+# the repair below may split them further.
+set enable_nets {}
+foreach net [$block getNets] {
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SE" && [lsearch -exact -sorted $new_registers [[$term getInst] getName]] < 0} {
+      dict set enable_nets [$net getName] [net_origin $net]
+      break
+    }
+  }
+}
+set enable_groups {}
+foreach name $new_registers {
+  set flop [$block findInst $name]
+  lassign [$flop getLocation] x y
+  set best {}
+  set best_distance {}
+  dict for {net_name origin} $enable_nets {
+    lassign $origin net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net_name
+      set best_distance $distance
+    }
+  }
+  dict lappend enable_groups $best $flop
+}
+set enable_master [$db findMaster BUFx4_ASAP7_75t_R]
+set enable_buffers 0
+dict for {net_name flops} $enable_groups {
+  set source [$block findNet $net_name]
+  for {set start 0} {$start < [llength $flops]} {incr start $cluster_size} {
+    set members [lrange $flops $start [expr {$start + $cluster_size - 1}]]
+    set xs [lmap flop $members {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+    set buffer [odb::dbInst_create $block $enable_master "eco_mask.scan_enable_$enable_buffers"]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "eco_mask.scan_enable_$enable_buffers"]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach flop $members {
+      set term [$flop findITerm SE]
+      $term disconnect
+      $term connect $net
+    }
+    dict set touched_nets $net_name 1
+    lappend new_cells $buffer
+    incr enable_buffers
+  }
+}
+puts $report "scan enable: [llength $new_registers] new registers behind $enable_buffers buffers"
+detailed_placement
+check_placement
+
+# Thread each new register into a scan chain just ahead of the nearest register behind the same clock gate
+# The new registers take over that register's scan input net, and the last of them feeds it, so every new
+# hop starts at a new register and the repair below can buffer it for hold.
+set chains {}
+set channel [open $::env(ECO_CHAINS)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {"flops": \[(.*)\]} $line -> list]} {
+    lappend chains [lmap {whole name} [regexp -all -inline {"((?:[^"\\]|\\.)*)"} $list] {string map {\\\\ \\} $name}]
+  }
+}
+close $channel
+if {[llength $chains] != $scan_chains} {
+  error "place: read [llength $chains] scan chains, not $scan_chains"
+}
+
+# Find the clock gate or port behind a register's clock pin
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  error "place: no clock root behind [$inst getName]"
+}
+
+set by_root {}
+foreach order $chains {
+  foreach name $order {
+    dict lappend by_root [clock_root [$block findInst $name]] $name
+  }
+}
+
+set inserted {}
+foreach name [lsort [dict keys $clock_sources]] {
+  set flop [$block findInst [db_name $name]]
+  set root [clock_root $flop]
+  if {![dict exists $by_root $root]} {
+    error "place: no scan register behind $root for $name"
+  }
+  lassign [$flop getLocation] x y
+  set best {}
+  set best_distance {}
+  foreach peer [dict get $by_root $root] {
+    lassign [[$block findInst $peer] getLocation] peer_x peer_y
+    set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  dict lappend inserted $best [$flop getName]
+}
+
+dict for {before names} $inserted {
+  set follower [[$block findInst $before] findITerm SI]
+  set shift_net [$follower getNet]
+  dict set ::touched_nets [$shift_net getName] 1
+  $follower disconnect
+  foreach name $names {
+    set flop [$block findInst $name]
+    [$flop findITerm SI] connect $shift_net
+    set shift_net [[$flop findITerm QN] getNet]
+  }
+  $follower connect $shift_net
+  dict set ::touched_nets [$shift_net getName] 1
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set position [lsearch -exact [lindex $chains $index] $before]
+    if {$position >= 0} {
+      lset chains $index [linsert [lindex $chains $index] $position {*}$names]
+    }
+  }
+  puts $report "scan: [llength $names] new registers ahead of $before"
+}
+
+# Record the chains as the frozen flow's stitch step does
+set record [open $build_dir/scan_chains.json w]
+puts $record "\{\"chains\": \["
+set index 0
+foreach order $chains {
+  set count [llength $order]
+  set clock [expr {$index < $core_chains ? "clk_core" : ($index == $core_chains ? "rx_clk" : "reg_clk")}]
+  set inverting [expr {$count % 2 ? "true" : "false"}]
+  set names [lmap name $order {string cat "\"" [string map {\\ \\\\ \" \\\"} $name] "\""}]
+  puts -nonewline $record [expr {$index ? ",\n" : ""}]
+  puts -nonewline $record "  \{\"index\": $index, \"clock\": \"$clock\", \"length\": $count, \"inverting\": $inverting, \"flops\": \[[join $names {, }]\]\}"
+  puts $report "scan chain $index on $clock: $count registers"
+  incr index
+}
+puts $record "\n\]\}"
+close $record
+
+# Repair the new logic alone on placement parasitics; every unchanged cell and net is left as it is
+set new_names [lsort [lmap inst $new_cells {$inst getName}]]
+set held_insts {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && [lsearch -exact -sorted $new_names [$inst getName]] < 0} {
+    $inst setDoNotTouch 1
+    lappend held_insts [$inst getName]
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set driver_new 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && ![[$term getInst] isDoNotTouch]} {
+      set driver_new 1
+    }
+  }
+  if {!$driver_new && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets [$net getName]
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+foreach name $held_insts {
+  [$block findInst $name] setDoNotTouch 0
+}
+foreach name $held_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+
+# Give the unchanged cells back their placement status, and check that none moved
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen [$inst getName]]} {
+    lassign [dict get $frozen [$inst getName]] status x y
+    if {[$inst getLocation] ne [list $x $y]} {
+      incr moved
+      puts $report "moved [$inst getName]"
+    }
+    $inst setPlacementStatus $status
+  }
+}
+puts $report "unchanged cells moved: $moved"
+
+# Unroute the nets that the clock and scan edits touched
+set unrouted 0
+foreach name [dict keys $::touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts $report "routed nets unrouted for rerouting: $unrouted"
+close $report
+global_connect
+write_db $build_dir/eco_2_place.odb
