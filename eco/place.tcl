@@ -278,7 +278,7 @@ dict for {net_name flops} $enable_groups {
     set buffer [odb::dbInst_create $block $enable_master "eco_mask.scan_enable_$enable_buffers"]
     $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "eco_mask.scan_enable_$enable_buffers"]
+    set net [odb::dbNet_create $block "eco_mask.scan_enable_net_$enable_buffers"]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach flop $members {
