@@ -143,12 +143,14 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/lugano_cal.toml --only lock,design,bench,coverage,mutants`, the four-state reset
-simulation, the flow through global placement
+It runs two halves side by side. The first runs `signoff run signoff/lugano_cal.toml --only
+lock,design,bench,coverage,mutants`, then patches a copy of the tree with the element mask ECO (`make eco-source`)
+and runs `signoff run signoff/lugano_cal_mask.toml --only design,bench,coverage,mutants` and the four-state reset
+simulation on the patched copy. The second runs the four-state reset simulation, the flow through global placement
 (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and `make check-floorplan`, which holds the placed
 design and the flow's settings to the floorplan and scan targets, and `make cell-share`, which holds the placed
-design to the SLVT share and the utilization. It takes about 30 minutes on 8 threads.
+design to the SLVT share and the utilization. On a clean clone of `ee93dc6` with an empty HOME it took 15 minutes.
 
 The full run is:
 
@@ -156,8 +158,11 @@ The full run is:
 
 It builds every result from the committed files to GDS (`build/flow/6_final.odb` and `6_final.gds`), runs the whole
 `signoff run signoff/lugano_cal.toml` into `build/signoff/full/`, and runs the project's own checks on the final
-database and netlist, three at a time, each even when another fails, and then builds the views. It fails if
-`signoff`, any own check or the views do. Route-4 took 2 h 50 min on 8 threads from a clean checkout: 2 h 08 min from
+database and netlist, three at a time, each even when another fails, and then builds the views. Beside those checks
+it builds the element mask ECO on release 1.0's final database (`make eco`, below), and then runs `signoff run
+signoff/lugano_cal_mask.toml` into `build/signoff/mask/`, the same own checks on the ECO's final database, and the
+ECO's views into `build/eco/src/build/views/`. It fails if `signoff`, any own check or the views do, for either
+design. Route-4 took 2 h 50 min on 8 threads from a clean checkout: 2 h 08 min from
 synthesis to GDS, 1 h 33 min of it in detailed routing, 38 minutes of sign-off and own checks, and 5 minutes of views.
 
 Other targets:
@@ -179,6 +184,8 @@ Other targets:
 | `make rx-latency` | receive latency from the pins to the channelizer over 16 `rx_clk` phases and with jitter (about 6 minutes) |
 | `make views` | every hand-off view from the final database into `build/views/` (see `doc/integration.rst`); `make signoff` builds them too |
 | `make pin-tables RUN=name` | regenerates the link pin order and scan chain tables of `doc/integration.rst` from the final database |
+| `make eco` | the element mask ECO from release 1.0's final database to the ECO's GDS in `build/eco/src/build/flow/`; `eco-source`, `eco-synth`, `eco-patch`, `eco-place` and `eco-route` stop after a stage |
+| `make eco-signoff-run`, `eco-checks`, `eco-views` | the ECO's `signoff run`, own checks and views |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
 
@@ -187,4 +194,5 @@ Other targets:
 - `doc/specification.rst`: the specification, with floorplan, clocking and the arithmetic of every unit.
 - `doc/interface.rst`: every port and register, the link formats and handshakes, and where requests meet.
 - `doc/design_review.rst`: the review table with the test or run that covers each fault.
+- `eco/`: the element mask ECO, its patch for the frozen tree, its design description and its stages.
 - `runs/`: the runs table and a record of each run that decided something.
