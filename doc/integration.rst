@@ -11,7 +11,8 @@ specification, and how the block is built in the specification.
 The figures below come from run route-4, the ``make signoff`` from a clean checkout on the 297.1 x 170.91 um die
 that signed the block off (``SIGNOFF PASS``, with every own check passing). Release 1.0 is commit ``853f859``,
 whose release run (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout) rebuilt the same final database
-and passed the release bars.
+and passed the release bars. Release 1.1 adds the element mask as a functional ECO on that database, and section
+Release 1.1 below says what it changes for you.
 
 Link pins
 ---------
@@ -273,6 +274,23 @@ output has 4 ns outside its chain's clock, counted from the mean arrival at the 
 ``scan_in[8]`` counts from the falling edge of ``rx_clk``. Change a reset pin only with the clocks stopped, since in
 shift the reset pins reach only the synchronizers' asynchronous pins, bound to one shift period. ``make scan-flush``
 passed a pattern through all ten chains of the route-4 netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the element mask, made as an ECO on release 1.0's final database
+(``build/eco/src/build/flow/6_final.odb``, built by ``make eco``). The outline, every pin, the pin order, the
+supply grid and the place of every unchanged cell are those of release 1.0, so the LEF abstract and the link pin
+table do not change. What changes for you:
+
+- Registers. MASK_LOW (0x08) and MASK_HIGH (0x09) are new, read/write and cleared by a core reset, and ID reads
+  0x4C43_0201 (version 2). On release 1.0 both addresses read 0. The interface specification, section Registers,
+  gives the rules. The upper half of ``reg_wdata`` is now used, and every bit of ``reg_rdata`` can be 1.
+- Views. ``make eco-views`` (and ``make signoff``) builds the same 13 views from the ECO's final database into
+  ``build/eco/src/build/views/``. Use these for release 1.1. The netlists, parasitics, timing models and GDS
+  differ from release 1.0's, the LEF does not.
+- Scan. The 176 new flip-flops are in the chains of their clock domains, so chains 5, 7 and 9 are longer. The scan
+  chain table above is generated from the ECO's database.
 
 Known limits
 ------------
