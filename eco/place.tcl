@@ -1,5 +1,7 @@
 # Element mask ECO: placement, clocks, scan and repair of the new cells
 
+# Time the new logic on the built tree, so that the repair sees the new registers' clock arrivals
+set ::clock_tree_built 1
 set stage_input build/flow/eco_1_patch.odb
 source flow/load.tcl
 source flow/transmit.tcl
