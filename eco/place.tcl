@@ -415,21 +415,22 @@ foreach inst [$block getInsts] {
     lappend held_insts [$inst getName]
   }
 }
+# A net that reaches a new cell stays free too, since its old driver may now need a buffer for the new loads
 set held_nets {}
 foreach net [$block getNets] {
-  set driver_new 0
+  set reaches_new 0
   foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && ![[$term getInst] isDoNotTouch]} {
-      set driver_new 1
+    if {![[$term getInst] isDoNotTouch]} {
+      set reaches_new 1
     }
   }
-  if {!$driver_new && ![$net isDoNotTouch]} {
+  if {(!$reaches_new || [$net getSigType] ne "SIGNAL") && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets [$net getName]
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 15
 detailed_placement
