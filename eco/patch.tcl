@@ -22,6 +22,37 @@ proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# Net behind an input port's buffer, as the frozen flow buffers every port
+# A port that fed nothing before gets its own buffer, since sign-off wants one between a port and its logic.
+proc input_net {name} {
+  global block db
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "patch: no port $name in the database"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach term [[lindex $loads 0] getInst] getITerms] {
+      if {[$term isOutputSignal]} {
+        return [$term getNet]
+      }
+    }
+  }
+  if {[llength $loads]} {
+    error "patch: port $name feeds [llength $loads] pins without a buffer"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] [db_name "eco_mask.input_$name"]]
+  set buffered [odb::dbNet_create $block [db_name "eco_mask.input_net_$name"]]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
 # Net of a source in the patch: a new net, a port, or a pin of an unchanged instance
 # A new net named after an output port is the port's own net, and its old driver lets go of it.
 proc source_net {kind name {pin {}}} {
@@ -46,14 +77,7 @@ proc source_net {kind name {pin {}}} {
       return $net
     }
     port {
-      set port [$block findBTerm $name]
-      if {$port eq "NULL"} {
-        error "patch: no port $name in the database"
-      }
-      if {[$port getNet] eq "NULL"} {
-        $port connect [odb::dbNet_create $block $name]
-      }
-      return [$port getNet]
+      return [input_net $name]
     }
     instance {
       set inst [$block findInst [db_name $name]]
