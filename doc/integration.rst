@@ -289,8 +289,12 @@ table do not change. What changes for you:
 - Views. ``make eco-views`` (and ``make signoff``) builds the same 13 views from the ECO's final database into
   ``build/eco/src/build/views/``. Use these for release 1.1. The netlists, parasitics, timing models and GDS
   differ from release 1.0's, the LEF does not.
-- Scan. The 176 new flip-flops are in the chains of their clock domains, so chains 5, 7 and 9 are longer. The scan
-  chain table above is generated from the ECO's database.
+- Scan. The 176 new flip-flops are in the chains of their clock domains: on the ECO's first run chain 5 has 870
+  flip-flops, chain 7 1,024 and chain 9 40 (run eco-1). The scan chain table above is still release 1.0's, and
+  will be generated again from the ECO's database once it is signed off.
+
+Release 1.1 is not signed off yet. Its first run misses the clock insertion, skew, hold and slew targets, as the
+README and the eco-1 run record say, so use release 1.0's views until it is.
 
 Known limits
 ------------

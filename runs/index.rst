@@ -131,6 +131,14 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - 0
      - the same routed database as route-4
      - as route-4
+   * - eco-1
+     - element mask ECO on release 1.0's database to GDS, whole sign-off, not from a clean checkout
+     - +7.2 (sign-off, SS)
+     - 0
+     - -28.3 (sign-off, FF, 4 endpoints)
+     - incremental, 2,137 nets
+     - 10,293 markers after the first pass, none after the twenty-second; 15 pins over the slew limit
+     - 297.1 x 170.91 um, 51.8%, 60,044 cells
 
 The route-2 to route-4 rows read sign-off's own timing of the final database, one corner a session on its
 extraction. ``runs/signoff.csv`` holds the figures of route-4's sign-off, written by ``signoff run --record`` through
@@ -143,4 +151,4 @@ Records: first synthesis and sizing, placement with scan enable free, placement 
 check on a bad input (``checks.rst``); the copies of the solver's slot phase after route-2 (``phase_copies.rst``);
 the flow's hold figures against sign-off's (``hold_correlation.rst``); the closure at the 52% outline, tree-6 to
 route-3 (``route3.rst``); the signed-off run from a clean checkout, with the worst paths of each mode and corner
-(``route4.rst``).
+(``route4.rst``); the first run of the element mask ECO (``eco1.rst``).

@@ -23,6 +23,10 @@ level, so the `signoff run` on it is the run at every level. Route-3, the clean 
 slew, which the ECO stage now mends; route-2 passed in a working tree at an outline that the limits no longer
 accept.
 
+Release 1.1 adds the element mask as a functional ECO on release 1.0's final database. It is built by `make eco`
+and is **not signed off**: its first run misses the clock insertion, skew, hold and slew targets (section Release
+1.1).
+
 ## Targets and results
 
 Layout figures come from run route-4 (commit `709e2ae`, clean checkout), measured by `make signoff
@@ -117,6 +121,55 @@ What release 1.0 leaves open, or meets with a thin margin:
 The power grid keeps M7 straps, a pair every 14.4 um, under the M8 and M9 mesh, because stacks from the rails
 straight to M9 failed the grid check (specification, Power grid). This puts some supply metal on M7, a signal layer,
 also in the register files' own M7 straps.
+
+## Release 1.1: element mask ECO
+
+Release 1.1 adds the element mask (MASK_LOW and MASK_HIGH, interface specification, section Registers), which keeps
+elements that production test found faulty out of the solve. It is a functional ECO on release 1.0: the frozen RTL,
+bench and scripts stay as they are, so `make` still rebuilds release 1.0's database bit for bit, and the change is
+`eco/mask.patch`, which `make eco-source` applies to a copy of the tree in `build/eco/src/`. The design review of the
+change is rows E1 to E5 of `doc/design_review.rst`. The ECO's stages, in `eco/`, run on release 1.0's final
+database, each restarting from the previous one's saved database:
+
+| Stage | What it does |
+|---|---|
+| `eco-synth` | synthesizes the patched RTL with the frozen synthesis script; this is the ECO's synthesized netlist |
+| `eco/cones.py` | finds the changed registers by comparing netlists of both RTLs before technology mapping, by structure and then by SAT on a miter of what differs, and writes their fan-in cones from the synthesized netlist as a patch |
+| `eco-patch` | copies the cones into release 1.0's final database and removes the gates left driving nothing |
+| `eco-place` | places the new cells with every old cell locked, hangs the new flip-flops on their clock trees (on a nearby leaf, or behind sister buffers of a leaf's driver), threads them into the scan chains behind the same clock gate, and repairs the new logic alone |
+| `eco-route` | routes the new and touched nets incrementally and keeps every other wire |
+| `eco` | the frozen flow's timing ECO, fill, extraction and GDS stages on the routed ECO database |
+
+`signoff/lugano_cal_mask.toml` includes the same locked limits. Its `[frozen]` table starts from release 1.0's final
+database and keeps ports, pins, pin order, outline and placement, with the 335 cells that the patch removed under
+`except`, and its goals bound the cells added, removed, moved and resized and the nets rerouted.
+
+**Release 1.1 is not signed off.** Its first run, eco-1 (`runs/eco1.rst`), built the ECO from release 1.0's
+final database in a working tree at commit `9bad500`, in the build folder of release 1.0's release run, and ran its
+`signoff run` and own checks there; no run of it from a clean checkout has been made. On the ECO's database,
+function, equivalence (with the resynthesized netlist and with the patched RTL), structure, crossings, frozen, LVS,
+the grid, the reset simulation, the scan flush, the floorplan check and the receive latency pass, and 176
+registers and 1,514 cells were added, 335 removed and no old cell moved. It misses four targets, each with its
+cause in the record:
+
+| Target | Limit | Release 1.0 (route-4) | Release 1.1 (eco-1) |
+|---|---|---|---|
+| `clk_core` insertion, SS | 350 ps | 346.0 ps | 444.8 ps |
+| `clk_core` skew, SS | 80 ps | 60.6 ps | 158.7 ps |
+| Hold, FF | 0 | 3.3 ps | -28.3 ps on 4 endpoints, all on new sequencer registers |
+| Slew | 320 ps | 292.9 ps | 351.1 ps, 15 pins over |
+| `tx_clk` pin arrival, SS | 420 ps | 410.5 ps | 411.5 ps |
+| Setup, SS | 0 | 9.9 ps | 7.2 ps |
+| SLVT share | 35% | 11.27% | 11.37% of 60,044 cells |
+| Utilization | 52 +- 2% | 51.41% | 51.78% |
+| Gating depth | 90% | 99.97% | 99.97% |
+
+The registers behind the new clock buffers arrive about 100 ps late, because the new registers sit away from their
+gate's leaves and their buffers hang on the root net of that gate's tree. The place stage repaired the new logic
+with ideal clocks and with the old nets held, which left the hold and slew misses. The port buffer check also
+failed, on 17 input ports that the patch tied straight to new logic. Fixes of the hold, slew and port
+buffer causes are committed after eco-1 and have not run; the clock placement of the new registers is still to
+change. Each miss stands in `signoff/pending`.
 
 ## RTL freeze
 
