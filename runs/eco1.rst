@@ -131,6 +131,11 @@ and their fixes follow the table. Release 1.0's figures are route-4's.
      - 5.99 to 7.00
      - 7 cycles
      - ``make eco-checks``
+   * - Idle power
+     - 12.56% (2.00 of 15.94 mW)
+     - 12.91% (2.07 of 16.06 mW)
+     - 15%
+     - ``make eco-checks``
 
 The reset simulation, the scan flush through all ten chains and the floorplan check passed on the ECO's database.
 
@@ -179,4 +184,13 @@ others::
 Setup is met in both modes at every corner, the worst 7.2 ps at SS in mode func. The frozen check kept ports,
 pins, pin order, outline and the place of every cell that release 1.0 placed, with the 335 removed cells listed.
 
-SIGNOFF_VERDICT
+The run ended::
+
+    SIGNOFF FAIL lugano_cal_mask (not signed off): 27 passed; failed: slack, electrical, record; not applicable:
+    antenna, rebuilt, levels, faults
+
+The record check failed because ``runs/signoff.csv`` has no row for the ECO yet, which only a run that passes can
+give. The frozen figures are within the goals set from the patch: 1,819 cells added, 335 removed, 29 resized (the
+timing ECO's swaps), none moved, and 3,183 nets rerouted. The rtl check passed in 2,433 s, DRC on its 108 windows
+passed, and the static drop was 2.06%. Two figures passed with less margin than on route-4: the clock slew at TT,
+58.9 ps against 60, and the port skew, 49.2 ps against 50.

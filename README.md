@@ -18,7 +18,7 @@ The design is **signed off** at commit `709e2ae`. Run route-4, `make signoff SIG
 clone of `709e2ae` with `build/` linked to an empty folder and 8 threads, ended `SIGNOFF PASS lugano_cal: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and every own check of the same run
 passed (`runs/route4.rst`). `runs/signoff.csv` holds its figures, and the release run then passed the release
-bars on commit `853f859`, release 1.0 (below). Nothing is pending. `lugano_cal` is one flat
+bars on commit `853f859`, release 1.0 (below). Nothing is pending for release 1.0. `lugano_cal` is one flat
 level, so the `signoff run` on it is the run at every level. Route-3, the clean run before it, failed on one net's
 slew, which the ECO stage now mends; route-2 passed in a working tree at an outline that the limits no longer
 accept.
@@ -147,9 +147,11 @@ database and keeps ports, pins, pin order, outline and placement, with the 335 c
 **Release 1.1 is not signed off.** Its first run, eco-1 (`runs/eco1.rst`), built the ECO from release 1.0's
 final database in a working tree at commit `9bad500`, in the build folder of release 1.0's release run, and ran its
 `signoff run` and own checks there; no run of it from a clean checkout has been made. On the ECO's database,
-function, equivalence (with the resynthesized netlist and with the patched RTL), structure, crossings, frozen, LVS,
-the grid, the reset simulation, the scan flush, the floorplan check and the receive latency pass, and 176
-registers and 1,514 cells were added, 335 removed and no old cell moved. It misses four targets, each with its
+function, equivalence (with the resynthesized netlist and with the patched RTL), structure, crossings, frozen, DRC,
+LVS, routing, the grid, power, drop, gate simulation, the reset simulation, the scan flush, the floorplan check,
+the power ratio and the receive latency pass (`SIGNOFF FAIL lugano_cal_mask: 27 passed; failed: slack, electrical,
+record`). The ECO added 1,819 cells (1,514 copied logic cells, 176 registers and the clock, scan enable and repair
+buffers), removed 335, resized 29 and moved none, and rerouted 3,183 nets. It misses four targets, each with its
 cause in the record:
 
 | Target | Limit | Release 1.0 (route-4) | Release 1.1 (eco-1) |
@@ -163,6 +165,9 @@ cause in the record:
 | SLVT share | 35% | 11.27% | 11.37% of 60,044 cells |
 | Utilization | 52 +- 2% | 51.41% | 51.78% |
 | Gating depth | 90% | 99.97% | 99.97% |
+| Idle power | 15% | 12.56% | 12.91% (2.07 of 16.06 mW) |
+| Clock slew, TT | 60 ps | 57.8 ps | 58.9 ps |
+| Port skew | 50 ps | 36.3 ps | 49.2 ps |
 
 The registers behind the new clock buffers arrive about 100 ps late, because the new registers sit away from their
 gate's leaves and their buffers hang on the root net of that gate's tree. The place stage repaired the new logic
