@@ -194,3 +194,6 @@ give. The frozen figures are within the goals set from the patch: 1,819 cells ad
 timing ECO's swaps), none moved, and 3,183 nets rerouted. The rtl check passed in 2,433 s, DRC on its 108 windows
 passed, and the static drop was 2.06%. Two figures passed with less margin than on route-4: the clock slew at TT,
 58.9 ps against 60, and the port skew, 49.2 ps against 50.
+
+``make eco-views`` then built all 13 views from the ECO's database into ``build/eco/src/build/views/`` in 281 s.
+Its LEF equals release 1.0's but for the generated title line, as the kept outline and pins require.
