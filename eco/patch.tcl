@@ -23,7 +23,8 @@ proc db_name {name} {
 }
 
 # Net behind an input port's buffer, as the frozen flow buffers every port
-# A port that fed nothing before gets its own buffer, since sign-off wants one between a port and its logic.
+# A port that fed nothing before gets its own buffer, since sign-off wants one between a port and its logic;
+# a port that already fed several pins directly keeps doing so.
 proc input_net {name} {
   global block db
   set port [$block findBTerm $name]
@@ -36,15 +37,16 @@ proc input_net {name} {
     $port connect $net
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    foreach term [[lindex $loads 0] getInst] getITerms] {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    foreach term [[[lindex $loads 0] getInst] getITerms] {
       if {[$term isOutputSignal]} {
         return [$term getNet]
       }
     }
   }
+  # A port that the frozen flow left unbuffered, such as one under case analysis, stays so
   if {[llength $loads]} {
-    error "patch: port $name feeds [llength $loads] pins without a buffer"
+    return $net
   }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] [db_name "eco_mask.input_$name"]]
   set buffered [odb::dbNet_create $block [db_name "eco_mask.input_net_$name"]]

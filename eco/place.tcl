@@ -81,13 +81,7 @@ if {[llength $waiting]} {
   error "place: [llength $waiting] new cells have no placed neighbor"
 }
 
-# Legalize the new cells among the locked ones
-detailed_placement
-check_placement
-
-# Hang each new register on the nearest leaf of its own clock tree
-# A leaf is a net of the tree that clocks registers; the tree's buffers and inverters lead to it from the
-# source, a clock gate's output or a clock port. Leaves behind another clock gate do not count.
+# Find each new register's clock tree, from the clock sources that the patch names
 set clock_sources {}
 proc eco_cell {args} {}
 proc eco_pin {args} {}
@@ -103,6 +97,8 @@ proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# A leaf is a net of the tree that clocks registers; the tree's buffers and inverters lead to it from the
+# source, a clock gate's output or a clock port. Leaves behind another clock gate do not count.
 proc tree_leaves {net} {
   set leaves {}
   set visited {}
@@ -146,14 +142,37 @@ proc net_origin {net} {
   return [lindex [lmap port [$net getBTerms] {lrange [$port getFirstPinLocation] 1 2}] 0]
 }
 
-# A leaf that would take more than a few new registers gets sisters instead: buffers of its driver's type,
-# fed from its driver's input net and placed among the new registers, so that the new registers see about
-# the leaf's own insertion delay and the old leaf keeps its load.
+# The center of the registers that a leaf clocks
+proc leaf_center {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && [[$term getInst] isPlaced]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return {}
+}
+
+# Give each new register a leaf of its own tree: the nearest to where its data put it that has room left.
+# A leaf takes at most its even share of its tree's new registers, or a few where there are fewer, so that no
+# leaf or sister buffer carries most of them. eco-1 let 98 registers choose one leaf of the sequencer's register gate; their
+# sister buffers then sat up to 120 um from the tree, on its root net, and came 100 ps late.
 set direct_limit 6
-set cluster_size 16
-set clock_leaves {}
-set touched_nets {}
-set leaf_groups {}
+set sources_leaves {}
+set source_registers {}
 dict for {name spec} $clock_sources {
   lassign $spec kind source source_pin
   if {$kind eq "port"} {
@@ -162,29 +181,69 @@ dict for {name spec} $clock_sources {
     set root [[[$block findInst [db_name $source]] findITerm $source_pin] getNet]
   }
   set key [$root getName]
-  if {![dict exists $clock_leaves $key]} {
-    dict set clock_leaves $key [tree_leaves $root]
-    puts $report "clock source $source: [llength [dict get $clock_leaves $key]] leaves"
-  }
-  set flop [$block findInst [db_name $name]]
-  lassign [$flop getLocation] x y
-  set best {}
-  set best_distance {}
-  foreach leaf [dict get $clock_leaves $key] {
-    lassign [net_origin $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  if {![dict exists $sources_leaves $key]} {
+    set leaves [tree_leaves $root]
+    if {![llength $leaves]} {
+      error "place: no leaf of $source for $name"
     }
+    dict set sources_leaves $key [lmap leaf $leaves {list $leaf {*}[leaf_center $leaf]}]
+    puts $report "clock source $source: [llength $leaves] leaves"
   }
-  if {$best eq ""} {
-    error "place: no leaf of $source for $name"
+  dict lappend source_registers $key [$block findInst [db_name $name]]
+}
+set leaf_groups {}
+dict for {key flops} $source_registers {
+  set leaves [dict get $sources_leaves $key]
+  set share [expr {max($direct_limit, ([llength $flops] + [llength $leaves] - 1) / [llength $leaves])}]
+  set taken {}
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    lassign [$flop getLocation] x y
+    set best {}
+    set best_distance {}
+    foreach entry $leaves {
+      lassign $entry leaf leaf_x leaf_y
+      if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= $share} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $entry
+        set best_distance $distance
+      }
+    }
+    lassign $best leaf leaf_x leaf_y
+    dict incr taken [$leaf getName]
+    dict lappend leaf_groups [$leaf getName] $flop
+    # Seed the register among the leaf's own registers; legalization spreads them
+    $flop setLocation $leaf_x $leaf_y
   }
-  dict lappend leaf_groups [$best getName] $flop
 }
 
+# Seed the new logic again between its registers' new places and its old neighbors
+set logic_cells [lmap inst $new_cells {expr {[lsearch -exact -sorted $new_registers [$inst getName]] < 0 ? $inst : [continue]}}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $logic_cells {
+    set center [pin_center $inst]
+    if {[llength $center]} {
+      $inst setLocation {*}$center
+    }
+  }
+}
+
+# Legalize the new cells among the locked ones
+detailed_placement
+check_placement
+
+# Hang the new registers on their leaves. A leaf that takes no more than a few of them clocks them itself;
+# otherwise a sister buffer of the leaf driver's type, placed beside that driver and fed from its input net,
+# clocks them, so that they see about the leaf's own insertion delay and the old leaf keeps its load.
+# Where several sisters would share one parent net, they get a sister of the parent's driver as well, beside
+# it and on its input net, so that the old branch only takes one more load.
+set cluster_size 20
+set parent_limit 2
+set touched_nets {}
 set sisters 0
+set parent_sisters {}
 dict for {leaf_name flops} $leaf_groups {
   set leaf [$block findNet $leaf_name]
   if {[llength $flops] <= $direct_limit} {
@@ -195,12 +254,7 @@ dict for {leaf_name flops} $leaf_groups {
     puts $report "clock: [llength $flops] new registers on leaf $leaf_name"
     continue
   }
-  foreach term [$leaf getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  set parent {}
+  set driver [[driver_of $leaf] getInst]
   foreach term [$driver getITerms] {
     if {[$term isInputSignal]} {
       set parent [$term getNet]
@@ -210,15 +264,12 @@ dict for {leaf_name flops} $leaf_groups {
       set output_pin [[$term getMTerm] getName]
     }
   }
-  set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $flops]
-  set clusters [expr {([llength $sorted] + $cluster_size - 1) / $cluster_size}]
-  set per_cluster [expr {([llength $sorted] + $clusters - 1) / $clusters}]
-  for {set start 0} {$start < [llength $sorted]} {incr start $per_cluster} {
-    set members [lrange $sorted $start [expr {$start + $per_cluster - 1}]]
-    set xs [lmap flop $members {lindex [$flop getLocation] 0}]
-    set ys [lmap flop $members {lindex [$flop getLocation] 1}]
+  set clusters [expr {([llength $flops] + $cluster_size - 1) / $cluster_size}]
+  set per_cluster [expr {([llength $flops] + $clusters - 1) / $clusters}]
+  for {set start 0} {$start < [llength $flops]} {incr start $per_cluster} {
+    set members [lrange $flops $start [expr {$start + $per_cluster - 1}]]
     set buffer [odb::dbInst_create $block [$driver getMaster] [db_name "eco_mask.clkbuf_${sisters}_$leaf_name"]]
-    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block [db_name "eco_mask.clknet_${sisters}_$leaf_name"]]
     $net setSigType CLOCK
@@ -230,11 +281,43 @@ dict for {leaf_name flops} $leaf_groups {
     foreach flop $members {
       [$flop findITerm CLK] connect $net
     }
+    dict lappend parent_sisters [$parent getName] [list $buffer $input_pin]
     lappend new_cells $buffer
     incr sisters
-    puts $report "clock: [llength $members] new registers on a sister of leaf $leaf_name, driven from [$parent getName]"
+    puts $report "clock: [llength $members] new registers on a sister of leaf $leaf_name, beside its driver"
   }
-  dict set touched_nets [$parent getName] 1
+}
+dict for {parent_name members} $parent_sisters {
+  set parent [$block findNet $parent_name]
+  set parent_driver [driver_of $parent]
+  set parent_inst [expr {$parent_driver eq "" ? "" : [$parent_driver getInst]}]
+  if {[llength $members] <= $parent_limit || $parent_inst eq "" ||
+      ![regexp {^(BUF|CKBUF)} [[$parent_inst getMaster] getName]]} {
+    dict set touched_nets $parent_name 1
+    puts $report "clock: [llength $members] sisters on $parent_name"
+    continue
+  }
+  set parent_input [lindex [lmap term [$parent_inst getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  set grandparent [$parent_input getNet]
+  set buffer [odb::dbInst_create $block [$parent_inst getMaster] [db_name "eco_mask.clkbuf_parent_$parent_name"]]
+  $buffer setLocation {*}[$parent_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [db_name "eco_mask.clknet_parent_$parent_name"]]
+  $net setSigType CLOCK
+  if {[$parent getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule [$parent getNonDefaultRule]
+  }
+  [$buffer findITerm [[$parent_input getMTerm] getName]] connect $grandparent
+  [$buffer findITerm [[$parent_driver getMTerm] getName]] connect $net
+  foreach member $members {
+    lassign $member sister pin
+    set term [$sister findITerm $pin]
+    $term disconnect
+    $term connect $net
+  }
+  lappend new_cells $buffer
+  dict set touched_nets [$grandparent getName] 1
+  puts $report "clock: [llength $members] sisters on a sister of [$parent_inst getName], fed from [$grandparent getName]"
 }
 
 # Legalize the clock buffers
@@ -415,24 +498,100 @@ foreach inst [$block getInsts] {
     lappend held_insts [$inst getName]
   }
 }
-# A net that reaches a new cell stays free too, since its old driver may now need a buffer for the new loads
-set held_nets {}
-foreach net [$block getNets] {
-  set reaches_new 0
+estimate_parasitics -placement
+
+# An old net that took new loads keeps its driver. Where a pin of such a net comes within 20% of the slew
+# limit, the new loads move behind a buffer of their own beside the old driver, so that the old driver is left
+# its old load and one input. eco-1 left such old drivers up to 351 ps against the 320 ps limit.
+set slew_limit 320.0
+set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
+set isolated 0
+set signal_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "SIGNAL" ? $net : [continue]}}]
+foreach net $signal_nets {
+  set driver {}
+  set new_loads {}
+  set worst 0.0
   foreach term [$net getITerms] {
-    if {![[$term getInst] isDoNotTouch]} {
-      set reaches_new 1
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      set driver $inst
+    } elseif {![$inst isDoNotTouch]} {
+      lappend new_loads $term
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$term getMTerm] getName]"]
+    if {$pin ne "NULL"} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if {(!$reaches_new || [$net getSigType] ne "SIGNAL") && ![$net isDoNotTouch]} {
+  if {$driver eq "" || ![$driver isDoNotTouch] || ![llength $new_loads] || $worst < 0.8 * $slew_limit} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $isolation_master "eco_mask.isolation_$isolated"]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set isolated_net [odb::dbNet_create $block "eco_mask.isolation_net_$isolated"]
+  foreach term $new_loads {
+    $term disconnect
+    $term connect $isolated_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $isolated_net
+  dict set ::touched_nets [$net getName] 1
+  lappend new_cells $buffer
+  puts $report [format "isolation: [llength $new_loads] new loads of [$net getName] behind a buffer, worst slew %.1f ps" $worst]
+  incr isolated
+}
+puts $report "isolation buffers: $isolated"
+if {$isolated} {
+  detailed_placement
+}
+
+# Only nets that new cells drive are free; the repair cannot buffer a net with a held load pin (RSZ-3006)
+set held_nets {}
+foreach net [$block getNets] {
+  set driver_new 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && ![[$term getInst] isDoNotTouch]} {
+      set driver_new 1
+    }
+  }
+  if {(!$driver_new || [$net getSigType] ne "SIGNAL") && ![$net isDoNotTouch]} {
     $net setDoNotTouch 1
     lappend held_nets [$net getName]
   }
 }
+# The repair buffers at load pins, and cannot where a load is held (RSZ-3006). An old register that now takes a
+# new register's scan output, or whose input moved to new logic, is such a load: it is let go for the repair,
+# and any old cell that the repair resized gets its own master back, so that only buffers are added ahead of it.
+# Pin swaps, cloning and buffer removal stay off, since they would rewire or remove old cells.
+set released {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend released [list $inst [$inst getMaster]]
+    }
+  }
+}
+puts $report "old cells let go for the repair: [llength $released]"
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 15
+set restored 0
+foreach entry $released {
+  lassign $entry inst master
+  if {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+    incr restored
+  }
+  $inst setDoNotTouch 1
+}
+puts $report "old cells resized by the repair and restored: $restored"
 detailed_placement
 check_placement
 foreach name $held_insts {
