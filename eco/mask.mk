@@ -17,7 +17,7 @@ ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 ECO_KEEP := $(foreach name,7_2_route.odb 6_final.odb 6_final.v 6_final.spef 6_final.def 6_final.gds,-o build/flow/$(name))
 
-.PHONY: eco eco-source eco-synth eco-patch eco-place eco-route eco-signoff-run eco-checks eco-views
+.PHONY: eco eco-source eco-synth eco-patch eco-place eco-route eco-signoff-run eco-checks eco-views eco-pin-tables
 
 eco: $(ECO_FLOW)/6_final.gds
 eco-source: $(ECO_SRC)/patched.stamp
@@ -96,3 +96,10 @@ eco-checks:
 
 eco-views:
 	$(ECO_MAKE) views $(ECO_KEEP)
+
+# Generate the link pin order and scan chain tables of the integration notes' Release 1.1 section from the ECO's
+# final database; RUN names the run that built it
+eco-pin-tables:
+	@if [ -z "$(RUN)" ]; then echo "eco-pin-tables: name the run of $(ECO_FLOW)/6_final.odb, e.g. RUN=eco-2"; exit 1; fi
+	openroad -python scripts/pin_table.py $(ECO_FLOW)/6_final.odb --chains $(ECO_FLOW)/scan_chains.json \
+	  --run $(RUN) --pins doc/link_pins_mask.inc --scan doc/scan_chains_mask.inc
