@@ -17,18 +17,19 @@ ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 ECO_KEEP := $(foreach name,7_2_route.odb 6_final.odb 6_final.v 6_final.spef 6_final.def 6_final.gds,-o build/flow/$(name))
 
-.PHONY: eco eco-source eco-synth eco-patch eco-place eco-route eco-signoff-run eco-checks eco-views eco-pin-tables
+.PHONY: eco eco-source eco-synth eco-patch eco-place eco-route eco-slew eco-signoff-run eco-checks eco-views eco-pin-tables
 
 eco: $(ECO_FLOW)/6_final.gds
 eco-source: $(ECO_SRC)/patched.stamp
 eco-synth: $(ECO_FLOW)/1_synth.v
 eco-patch: $(ECO_FLOW)/eco_1_patch.odb
 eco-place: $(ECO_FLOW)/eco_2_place.odb
-eco-route: $(ECO_FLOW)/7_2_route.odb
+eco-route: $(ECO_FLOW)/eco_3_route.odb
+eco-slew: $(ECO_FLOW)/7_2_route.odb
 
 # Stage logs go to the ECO's own folder
 $(ECO_DIR)/generic_old.v $(ECO_DIR)/generic_new.v $(ECO_DIR)/patch.tcl $(ECO_FLOW)/eco_1_patch.odb \
-  $(ECO_FLOW)/eco_2_place.odb $(ECO_FLOW)/7_2_route.odb: FLOW_LOGS := $(CURDIR)/$(ECO_LOGS)
+  $(ECO_FLOW)/eco_2_place.odb $(ECO_FLOW)/eco_3_route.odb $(ECO_FLOW)/7_2_route.odb: FLOW_LOGS := $(CURDIR)/$(ECO_LOGS)
 
 # Copy the frozen sources, apply the patch and write the testbench cases from the patched model
 $(ECO_DIR)/source.stamp: FORCE
@@ -77,11 +78,20 @@ $(ECO_FLOW)/eco_2_place.odb: $(ECO_DIR)/place_stage.stamp
 	$(call run_stage,eco_place,cd $(ECO_SRC) && env ECO_PATCH=../patch.tcl ECO_CHAINS=../../flow/scan_chains.json \
 	  $(OPENROAD) eco/place.tcl)
 	@grep -E "^(cells|clock source|scan chain|unchanged|routed)" $(ECO_FLOW)/reports/eco_place.txt
+# The route script writes the frozen flow's name for a routed database, which the slew stage takes over
 $(ECO_DIR)/route_stage.stamp: $(ECO_FLOW)/eco_2_place.odb FORCE
 	$(call content_stamp,eco/route.tcl $(FLOW_COMMON) $(ECO_FLOW)/eco_2_place.odb)
-$(ECO_FLOW)/7_2_route.odb: $(ECO_DIR)/route_stage.stamp
+$(ECO_FLOW)/eco_3_route.odb: $(ECO_DIR)/route_stage.stamp
 	$(call run_stage,eco_route,cd $(ECO_SRC) && $(OPENROAD) eco/route.tcl)
-	@grep -E "^route:|Total number of violations" $(ECO_LOGS)/eco_route.log | tail -2
+	mv $(ECO_FLOW)/7_2_route.odb $@
+	@grep -E "^route:|Number of violations" $(ECO_LOGS)/eco_route.log | tail -2
+
+# Buffer the routed nets near the slew limit and route them again
+$(ECO_DIR)/slew_stage.stamp: $(ECO_FLOW)/eco_3_route.odb FORCE
+	$(call content_stamp,eco/slew.tcl flow/extract.tcl $(FLOW_COMMON) $(ECO_FLOW)/eco_3_route.odb)
+$(ECO_FLOW)/7_2_route.odb: $(ECO_DIR)/slew_stage.stamp
+	$(call run_stage,eco_slew,cd $(ECO_SRC) && $(OPENROAD) eco/slew.tcl)
+	@cat $(ECO_FLOW)/reports/eco_slew.txt
 
 # Repair, fill, extract and stream the patched database with the frozen flow's own stages
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/7_2_route.odb FORCE
