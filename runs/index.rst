@@ -139,6 +139,16 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - incremental, 2,137 nets
      - 10,293 markers after the first pass, none after the twenty-second; 15 pins over the slew limit
      - 297.1 x 170.91 um, 51.8%, 60,044 cells
+   * - eco-2
+     - eco-1 with the new registers on their gate's leaves and the repair fixes, to GDS, whole sign-off, not from a
+       clean checkout
+     - +5.1 (sign-off, SS)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - incremental, 2,181 nets: 10,044 markers after the first pass, none after the fifteenth; one net over the
+       slew limit (335.3 ps); clk_core insertion 360.0 ps
+     - 297.1 x 170.91 um, 51.8%, 60,100 cells
 
 The route-2 to route-4 rows read sign-off's own timing of the final database, one corner a session on its
 extraction. ``runs/signoff.csv`` holds the figures of route-4's sign-off, written by ``signoff run --record`` through
@@ -151,4 +161,5 @@ Records: first synthesis and sizing, placement with scan enable free, placement 
 check on a bad input (``checks.rst``); the copies of the solver's slot phase after route-2 (``phase_copies.rst``);
 the flow's hold figures against sign-off's (``hold_correlation.rst``); the closure at the 52% outline, tree-6 to
 route-3 (``route3.rst``); the signed-off run from a clean checkout, with the worst paths of each mode and corner
-(``route4.rst``); the first run of the element mask ECO (``eco1.rst``).
+(``route4.rst``); the first run of the element mask ECO (``eco1.rst``); its second, with the new registers on their gate's leaves
+(``eco2.rst``).
