@@ -296,9 +296,9 @@ table do not change. What changes for you:
 
 .. include:: scan_chains_mask.inc
 
-Release 1.1 is not signed off yet. Its second run, eco-2, misses the ``clk_core`` insertion target (360.0 ps at
-SS against 350) and the slew limit on one new net (335.3 ps against 320), as the README and the eco-2 run record
-say, so use release 1.0's views until it is.
+Release 1.1 is not signed off yet. Its latest run, eco-3, misses the ``clk_core`` insertion target (362.5 ps at
+SS against 350), as the README and the eco-2 and eco-3 run records say, and not every sign-off check ran on its
+database, so use release 1.0's views until it is signed off.
 
 Known limits
 ------------

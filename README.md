@@ -136,45 +136,52 @@ database, each restarting from the previous one's saved database:
 | `eco-synth` | synthesizes the patched RTL with the frozen synthesis script; this is the ECO's synthesized netlist |
 | `eco/cones.py` | finds the changed registers by comparing netlists of both RTLs before technology mapping, by structure and then by SAT on a miter of what differs, and writes their fan-in cones from the synthesized netlist as a patch |
 | `eco-patch` | copies the cones into release 1.0's final database and removes the gates left driving nothing |
-| `eco-place` | places the new cells with every old cell locked, hangs the new flip-flops on their clock trees (on a nearby leaf, or behind sister buffers of a leaf's driver), threads them into the scan chains behind the same clock gate, and repairs the new logic alone |
+| `eco-place` | places the new cells with every old cell locked, seeds each new flip-flop among the flip-flops of a leaf of its own clock tree and hangs it on that leaf or on a sister buffer beside the leaf's driver, threads the new flip-flops into the scan chains behind the same clock gate, and repairs the new logic alone |
 | `eco-route` | routes the new and touched nets incrementally and keeps every other wire |
+| `eco-slew` | extracts the routed database and buffers each net within 20 ps of the slew limit beside its driver, then routes the changed nets incrementally |
 | `eco` | the frozen flow's timing ECO, fill, extraction and GDS stages on the routed ECO database |
 
 `signoff/lugano_cal_mask.toml` includes the same locked limits. Its `[frozen]` table starts from release 1.0's final
 database and keeps ports, pins, pin order, outline and placement, with the 335 cells that the patch removed under
 `except`, and its goals bound the cells added, removed, moved and resized and the nets rerouted.
 
-**Release 1.1 is not signed off.** Its first run, eco-1 (`runs/eco1.rst`), built the ECO from release 1.0's
-final database in a working tree at commit `9bad500`, in the build folder of release 1.0's release run, and ran its
-`signoff run` and own checks there; no run of it from a clean checkout has been made. On the ECO's database,
-function, equivalence (with the resynthesized netlist and with the patched RTL), structure, crossings, frozen, DRC,
-LVS, routing, the grid, power, drop, gate simulation, the reset simulation, the scan flush, the floorplan check,
-the power ratio and the receive latency pass (`SIGNOFF FAIL lugano_cal_mask: 27 passed; failed: slack, electrical,
-record`). The ECO added 1,819 cells (1,514 copied logic cells, 176 registers and the clock, scan enable and repair
-buffers), removed 335, resized 29 and moved none, and rerouted 3,183 nets. It misses four targets, each with its
-cause in the record:
+**Release 1.1 is not signed off.** Each run so far built the ECO from release 1.0's final database in a working
+tree, in the build folder of release 1.0's release run, and ran its `signoff run` and own checks there; no run of it
+from a clean checkout has been made. The second run, eco-2 (`runs/eco2.rst`, commit `df14a54`), ended `SIGNOFF FAIL
+lugano_cal_mask: 27 passed; failed: slack; open: electrical, record`, where slack failed only because the pending
+row for eco-1's hold miss no longer applied. On the ECO's database, function, equivalence (with the resynthesized
+netlist and with the patched RTL), structure, crossings, frozen, DRC, LVS, routing, the grid, power, drop, gate
+simulation, timing in both modes at every corner, the reset simulation, the scan flush, the floorplan check, the
+power ratio and the receive latency pass. The ECO added 1,875 cells (1,514 copied logic cells, 176 registers, 16
+port buffers and the clock, scan enable and repair buffers), removed 335, resized 1 and moved none, and rerouted
+3,090 nets. Eco-2 missed two targets, `clk_core` insertion and slew, and eco-3 below mended slew:
 
-| Target | Limit | Release 1.0 (route-4) | Release 1.1 (eco-1) |
-|---|---|---|---|
-| `clk_core` insertion, SS | 350 ps | 346.0 ps | 444.8 ps |
-| `clk_core` skew, SS | 80 ps | 60.6 ps | 158.7 ps |
-| Hold, FF | 0 | 3.3 ps | -28.3 ps on 4 endpoints, all on new sequencer registers |
-| Slew | 320 ps | 292.9 ps | 351.1 ps, 15 pins over |
-| `tx_clk` pin arrival, SS | 420 ps | 410.5 ps | 411.5 ps |
-| Setup, SS | 0 | 9.9 ps | 7.2 ps |
-| SLVT share | 35% | 11.27% | 11.37% of 60,044 cells |
-| Utilization | 52 +- 2% | 51.41% | 51.78% |
-| Gating depth | 90% | 99.97% | 99.97% |
-| Idle power | 15% | 12.56% | 12.91% (2.07 of 16.06 mW) |
-| Clock slew, TT | 60 ps | 57.8 ps | 58.9 ps |
-| Port skew | 50 ps | 36.3 ps | 49.2 ps |
+| Target | Limit | Release 1.0 (route-4) | Release 1.1 (eco-1) | Release 1.1 (eco-2) | Release 1.1 (eco-3) |
+|---|---|---|---|---|---|
+| `clk_core` insertion, SS | 350 ps | 346.0 ps | 444.8 ps | 360.0 ps | 362.5 ps |
+| Slew | 320 ps | 292.9 ps | 351.1 ps, 15 pins over | 335.3 ps, one net over | 297.6 ps |
+| `clk_core` skew, SS | 80 ps | 60.6 ps | 158.7 ps | 73.9 ps | 76.4 ps |
+| Hold, FF | 0 | 3.3 ps | -28.3 ps | 6.8 ps | 6.8 ps |
+| Setup, SS | 0 | 9.9 ps | 7.2 ps | 5.1 ps | 9.0 ps |
+| `tx_clk` pin arrival, SS | 420 ps | 410.5 ps | 411.5 ps | 411.5 ps | 411.5 ps |
+| Clock slew, TT | 60 ps | 57.8 ps | 58.9 ps | 59.6 ps | 59.7 ps |
+| Port skew | 50 ps | 36.3 ps | 49.2 ps | 38.1 ps | 40.8 ps |
+| SLVT share | 35% | 11.27% | 11.37% | 11.36% | 11.35% of 60,109 cells |
+| Utilization | 52 +- 2% | 51.41% | 51.78% | 51.79% | 51.79% |
+| Gating depth | 90% | 99.97% | 99.97% | 99.97% | 99.97% |
+| Idle power | 15% | 12.56% | 12.91% | 12.86% (2.06 of 16.05 mW) | 12.86% (2.06 of 16.05 mW) |
 
-The registers behind the new clock buffers arrive about 100 ps late, because the new registers sit away from their
-gate's leaves and their buffers hang on the root net of that gate's tree. The place stage repaired the new logic
-with ideal clocks and with the old nets held, which left the hold and slew misses. The port buffer check also
-failed, on 17 input ports that the patch tied straight to new logic. Fixes of the hold, slew and port
-buffer causes are committed after eco-1 and have not run; the clock placement of the new registers is still to
-change. Each miss stands in `signoff/pending`.
+On eco-2 the new registers sit on their gate's leaves and arrive with its old registers, but that gate's whole
+branch arrives 22 ps later than on release 1.0: new wires routed beside its old clock nets added coupling (one net's
+capacitance rose from 8.1 to 14.7 fF with its wire unchanged), and the gate drives one more buffer. Eco-2's slew
+miss was one new net of 83 um, which placement parasitics read within the repair's margin.
+
+Run eco-3 (`runs/eco3.rst`, commit `7dc4242`) added the `eco-slew` stage, which buffers the routed nets near the
+slew limit, on a copy of eco-2's build. It ran `make eco` from eco-2's routed database, part of `signoff run`
+(electrical, slack, clocks, frozen, LVS, goals and DRC) and every own check. Slew, timing, frozen, LVS, clocks and DRC
+pass there; `clk_core` insertion, 362.5 ps at SS, is the one target still missed, and it stands in
+`signoff/pending` with its cause. The other sign-off checks did not run on eco-3's database, and the views were
+built from it (`make eco-views`: all 13 views in 332 s, the LEF byte for byte equal to release 1.0's).
 
 ## RTL freeze
 
@@ -242,7 +249,7 @@ Other targets:
 | `make rx-latency` | receive latency from the pins to the channelizer over 16 `rx_clk` phases and with jitter (about 6 minutes) |
 | `make views` | every hand-off view from the final database into `build/views/` (see `doc/integration.rst`); `make signoff` builds them too |
 | `make pin-tables RUN=name` | regenerates the link pin order and scan chain tables of `doc/integration.rst` from the final database |
-| `make eco` | the element mask ECO from release 1.0's final database to the ECO's GDS in `build/eco/src/build/flow/`; `eco-source`, `eco-synth`, `eco-patch`, `eco-place` and `eco-route` stop after a stage |
+| `make eco` | the element mask ECO from release 1.0's final database to the ECO's GDS in `build/eco/src/build/flow/`; `eco-source`, `eco-synth`, `eco-patch`, `eco-place`, `eco-route` and `eco-slew` stop after a stage; `make eco-pin-tables RUN=<run>` writes the integration notes' Release 1.1 pin and scan tables |
 | `make eco-signoff-run`, `eco-checks`, `eco-views` | the ECO's `signoff run`, own checks and views |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
