@@ -104,7 +104,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "build/eco/src/constraints/func.sdc"
     ]
   },
   "goal": {

@@ -49,7 +49,7 @@ reason = "each reset asserts asynchronously and is released through its domain's
 scheme = "other"
 from = ["reg_we", "reg_addr", "reg_wdata"]
 to = ["u_register_port.core_we", "u_register_port.core_addr", "u_register_port.core_wdata"]
-reason = "the host sets the register fields with reg_req and holds them until reg_ack, and the core loads them only after the request, a reg_clk level, has crossed its synchronizer; the bench's register host drives them so"
+reason = "the core loads the register fields from the pins only after the request, a reg_clk level, has crossed its synchronizer, so they are stable while the host holds them until reg_ack; a register port reset ends that hold while a launched request may still be taken, and then the fields can change inside the core's capture window (release 1.0's RTL; release 1.2 holds them in reg_clk registers)"
 
 [[crossing]]
 scheme = "qualified"
@@ -59,7 +59,7 @@ reason = "FIFO words are read only at entries behind the synchronized write poin
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.reg_rdata"]
-reason = "the read data is held until the acknowledge has crossed into reg_clk, whose edge then loads it into the port's register"
+reason = "the read data is held until the acknowledge has crossed into reg_clk, whose edge then loads it into the port's register, except when a core reset begins while the acknowledge crosses: the reset clears the data and can leave a read returning 0 (release 1.0's RTL; release 1.2 loads the data only on an access)"
 
 [[allow]]
 what = "constant_output"
