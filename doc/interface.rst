@@ -127,7 +127,7 @@ Ports
      - 1
      - \-
      - \-
-     - Register port clock, 100 MHz, asynchronous to clk_core
+     - Register port clock, at most 100 MHz, asynchronous to clk_core
    * - ``reg_rst_n``
      - in
      - 1
@@ -231,7 +231,7 @@ read 0, and writes to them and to read-only registers are ignored.
      - PROGRESS
      - RO
      - 0
-     - [5:0] element being measured, [12:8] bin being solved
+     - [5:0] element whose pilot is being sent, [12:8] bin being solved
    * - 0x08
      - MASK_LOW
      - RW
@@ -272,7 +272,8 @@ read 0, and writes to them and to read-only registers are ignored.
        link's limits causes it.
    * - 11
      - SLIP
-     - The receive link slipped or a frame marker was wrong during the measurement, and the run was aborted
+     - The receive link slipped or a frame marker was wrong during the measurement (section Round trip), and the run
+       was aborted
    * - 12
      - WEAK_PAIR
      - A present pair was below the floor in some bin and was not used
@@ -297,9 +298,9 @@ UPDATE_CYCLES do not depend on the mask. The propagated start depends on the mas
 registers, and a receive reset or a register port reset leaves them unchanged.
 
 START clears no sticky bit, so clear them before a run if you want them per run. PROGRESS and UPDATE_CYCLES keep
-their last values after a run, except that the bin field of PROGRESS returns to 0 after an abort. With SWEEPS at 0
-a run has no complete sweep and leaves UPDATE_CYCLES unchanged. Every START sets BUSY and makes the receive link
-acquire again, so LINK_LOCKED falls for a few cycles, and the measurement begins when it rises.
+their last values after a run, except that the bin field of PROGRESS returns to 0 after an abort. START changes
+neither field of PROGRESS. With SWEEPS at 0 a run has no complete sweep and leaves UPDATE_CYCLES unchanged. Every
+START that begins a run sets BUSY and makes the receive link acquire again, so LINK_LOCKED falls for a few cycles, and the measurement begins when it rises.
 
 Register port
 -------------
@@ -511,8 +512,10 @@ word:
 
 I and Q are two's complement and must stay within plus or minus 2047. The die sends a word every ``rx_clk`` cycle,
 also outside a run. A single lost or extra ``rx_clk`` edge does not unlock the link but shifts the words by one.
-During the measurement the frame bits catch this and the run aborts with SLIP and ABORTED. Outside a run the link
-keeps the shifted latency until it acquires again.
+During the measurement (section Round trip) the frame bits catch this and the run aborts with SLIP and ABORTED.
+Outside a run the link
+keeps the shifted latency until it acquires again. A second lost edge before then, or an ``rx_clk`` stopped for two
+cycles or more, is a slip.
 
 Slots and frames
 ~~~~~~~~~~~~~~~~
@@ -552,7 +555,7 @@ received by e's neighbor in that direction. Four words carry one sample of each 
 
 B is 1 on every N word and A is 1 on the N word of sample 0 of each frame. The die frames continuously and takes
 its frame phase from the pilot. From the rising ``tx_clk`` edge that starts a run's pilot until the response to
-element 0's header it sends A = 0, so the first A after the pilot starts marks that response. From then on it keeps
+element 0's header it sends A = 0, and B is free, so the first A after the pilot starts marks that response. From then on it keeps
 the phase, also after the pilot stops, until the next run's pilot starts. Outside a run the I and Q content of the
 words is free.
 
@@ -564,9 +567,12 @@ starts at the transmit pins, that is, after the rising ``tx_clk`` edge that carr
 sample. R lies between 5 and 96 and stays fixed through a run. Frames that reach the pins before the response to
 element e's header carry element e - 1. The die returns DWELL + 2 frames for each element, 64 times in a run.
 
-During the measurement, from the response to element 0's header to the last word of element 63's last frame, the
-block checks every word. A missing, extra or misplaced A or B, or a change of the link latency, aborts the run with
-SLIP and ABORTED.
+The measurement begins when the run's pilot starts, once LINK_LOCKED has risen, and ends with the last word of
+element 63's last frame. During the measurement a change of the link latency aborts the run with SLIP and ABORTED.
+From the response to element 0's header on, the block also checks the frame bits of every word, and of the word
+after the last one, which must be the next frame's N word with A and B set. The response to element 0's header must
+arrive within the largest R, 96 cycles. A first A that comes later, or none, and a missing, extra or misplaced A or
+B abort the run with SLIP and ABORTED, and the link acquires again.
 
 Where requests meet
 -------------------
@@ -637,7 +643,7 @@ Core reset
    * - Register port
      - The core performs no access while in reset. An access in flight when the core reset begins is acknowledged
        once. Its effect before the reset is cleared by the reset, and it may be performed once more after the reset
-       ends. A request waiting during the reset is performed after it, within 16 ``reg_clk`` cycles of the core
+       ends. A read returns the register's value from before the reset or from after it. A request waiting during the reset is performed after it, within 16 ``reg_clk`` cycles of the core
        leaving reset. To know the state after a core reset, wait for ``reg_ack`` before you assert ``core_rst_n``, or
        write the registers again after it.
    * - Transmit link
@@ -659,6 +665,8 @@ Keep ``reg_req`` low while ``reg_rst_n`` is low. A request held high through the
 and raise it again. An acknowledge that you sample at edges 1 to 3 after ``reg_rst_n``
 falls completes an earlier access and is valid. From edge 4 until the port leaves reset, ``reg_ack`` is 0. An access
 that was waiting when the reset began may have been handed to the core. If so, the core performs it once (a write
-takes effect) but it is not acknowledged, and it is never repeated. After ``reg_rst_n`` rises you may raise
-``reg_req`` in the first cycle. The port takes it from edge 4 after the rise (edge 5 if the rise met an edge), and
+takes effect) but it is not acknowledged, and it is never repeated. The port keeps ``reg_we``, ``reg_addr`` and
+``reg_wdata`` from the edge at which it launches the request, one edge after it takes ``reg_req``, so such an access
+is performed with the fields you drove then, whatever the pins carry during the reset. After ``reg_rst_n`` rises you may raise
+``reg_req`` in the first cycle. The port takes it from edge 3 after the rise (edge 4 if the rise met an edge), and
 the 16-cycle latency counts from there.

@@ -128,7 +128,7 @@ phases:
 3. When the last frame of element 63 has passed the channelizer and the accumulator, and the channelizer, the
    accumulator and the solver have all been idle for 8 cycles, the solve begins and SOLVING is set. The solver works
    bins 0 to 31. A solver read of the banks therefore never meets an accumulation.
-4. When the last tap of bin 31 is written, DONE is set and BUSY and SOLVING clear.
+4. Seven cycles after the last tap of bin 31 is written into the table, DONE is set and BUSY and SOLVING clear.
 
 The run uses only the shadow copies, so a register write during a run takes effect at the next START and never
 changes the count of the element being measured (a change there would give pair ratios that do not cancel). A
@@ -236,18 +236,27 @@ Frame alignment and checks
 
 The die sends the words in the slot order N, E, S, W, with frame bit B on every N word and frame bit A on the N word
 of sample 0 of each 32-sample frame. It frames continuously and takes its frame phase from the pilot. The sequencer
-pulses ``run_start`` when the measurement begins, once the link is locked. The channelizer ignores A in the
+pulses ``run_start`` when the measurement begins (the interface specification, section Round trip), once the link is
+locked, and from then on a pointer slip aborts the run. The channelizer ignores A in the
 ``run_start`` cycle and the 15 cycles after it, because the gated FIFO may still hold words from before the run, one
 of which could carry an old marker. The words written before the storage was enabled again leave the FIFO within
 about 11 cycles of the run start. The channelizer then aligns its slot counter and its sample counter (0 to 31) to
 the first word with A set.
 
+The first A must come within ``1 + R + L`` cycles of element 0's ``element_start`` (section Frame tags), that is
+within 104 cycles at the largest R and L. The sequencer counts these cycles, and a first A that comes later, or none,
+is a missing marker.
+
 From then until the measurement ends, with the last word of element 63's last frame, the channelizer checks every
-word. B must be set exactly on the N slot, and A exactly on the N slot of sample 0. A missing, extra or misplaced
-marker, or a missing word while aligned, pulses ``marker_error`` in the next cycle, which the sequencer treats as a
-slip. B catches a one-word slip within four words, which the pointer check alone would miss because such a slip
-moves the distance by only one entry. After a marker error the channelizer drops its alignment, discards the frames
-inside its pipeline and stays idle until the next ``run_start``.
+word. B must be set exactly on the N slot, and A exactly on the N slot of sample 0. It also checks the word after the
+last one, which must be the next frame's N word with A and B set, since the die keeps its frame phase after the pilot
+stops. That word starts no frame. A missing, extra or misplaced marker, or a missing word while aligned, pulses
+``marker_error`` in the next cycle. The sequencer takes a pointer slip as a slip during the measurement and in the
+cycle after it, and a marker error also in the second cycle after it, when the check of the word after the
+measurement reports. The run aborts with SLIP and ABORTED and the link acquires again. B catches a one-word slip within four words, and the
+check of the word after the measurement catches one in the last four words, which the pointer check alone would miss
+because such a slip moves the distance by only one entry. After a marker error the channelizer drops its alignment,
+discards the frames inside its pipeline and stays idle until the next ``run_start``.
 
 Frame tags
 ~~~~~~~~~~
@@ -447,7 +456,7 @@ the tap table at ``e * 32 + k``. The tap is therefore element e's gain ratio rel
 more update per element, with the single pair ``a = x(0)``, ``b = x(e)`` and a neighbor estimate of 1, and it reads
 no bank. The tap word has the bank word's layout with the value ``(I + jQ) * 2^E / 2^14``, where E is the smallest
 exponent from 0 to 7 at which the mantissas fit 18 bits. An update without a result gives a tap of 0, so all taps of
-the bin are 0 if ``x(0) = 0``. The tap of element 0 is 1.0 within one LSB, 16384 or, for about 1% of the values of
+the bin are 0 if ``x(0) = 0``. The normalization never sets WEAK_PAIR. The tap of element 0 is 1.0 within one LSB, 16384 or, for about 1% of the values of
 ``x(0)``, 16385.
 
 The estimates are complex with 18-bit I and Q in Q3.14 (1.0 is 16384). The solver writes one tap per issue slot, in
@@ -509,7 +518,9 @@ U is the update u(e) of section Update in Q14 (1.0 is 16384). The passes use it 
   the tap word 0.
 
 The model's own checks give the accuracy. On consistent data from random gains (plus or minus 3 dB per element,
-full-scale bank words) at SWEEPS 0 the taps lie within 3.1 LSB per unit of tap magnitude of ``16384 x(e) / x(0)``.
+full-scale bank words) at SWEEPS 0 the taps lie within 6.5 LSB per unit of tap magnitude of ``16384 x(e) / x(0)``
+on each of 10,000 data sets, seeds 1 to 10,000 of the solver unit test's generator, and within 3.3 LSB on half of
+them (``tests/unit/solver/accuracy.py``).
 With 2% noise the rms tap error falls with every sweep, from 0.173 at SWEEPS 0 to 0.154 at SWEEPS 6.
 
 Throughput
@@ -562,8 +573,12 @@ pin switches on a clk_core edge. The constraints put the generated clock on the 
 carries its own clock at the boundary, and time ``tx_data`` against it on both edges.
 
 The crossings are the receive FIFO pointers (Gray, 2 flops), the run enable into ``rx_clk`` (2 flops) and the
-register handshake (request level into clk_core and acknowledge level into ``reg_clk``, 2 flops each, with the
-fields held by the host as qualified data).
+register handshake (request level into clk_core and acknowledge level into ``reg_clk``, 2 flops each). Its data
+cross as qualified data. The register port loads ``reg_we``, ``reg_addr`` and ``reg_wdata`` into its own ``reg_clk``
+registers when it launches the request level and holds them until the next launch, and the core takes them with the
+request. The sequencer's read data register is loaded only by an access, never by a reset, and an acknowledge level
+that the core raised before a core reset stays up through the reset until the request level falls, so the read data
+is stable while the acknowledge crosses.
 
 Clock gating and power
 ----------------------
