@@ -12,17 +12,18 @@ include eco/mask.mk
 
 .PHONY: ci ci-function ci-flow signoff signoff-run bench mutants coverage early cases unit
 
-# Continuous integration: function of release 1.0 and of the ECO, reset simulations, flow through placement,
-# early sign-off, floorplan and cell checks
+# Continuous integration: function of release 1.0 and of release 1.2 with release 1.2's unit tests, reset
+# simulations, flow through placement, early sign-off, floorplan and cell checks
 # The function checks and the flow run side by side, and each runs even when the other fails.
 ci:
 	$(MAKE) --no-print-directory --keep-going --jobs 2 --output-sync=target ci-function ci-flow
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) --no-print-directory eco-source
-	$(ECO_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/ci_mask
-	$(ECO_MAKE) reset-sim
+	$(MAKE) --no-print-directory mask-source
+	$(MASK_SIGNOFF) --only design,bench,coverage,mutants --out build/signoff/ci_mask
+	$(MASK_MAKE) reset-sim
+	$(MASK_MAKE) unit
 
 ci-flow:
 	$(MAKE) reset-sim
@@ -32,17 +33,17 @@ ci-flow:
 	$(MAKE) cell-share
 
 # Sign-off: the flow from the committed files to GDS, the whole signoff run, the project's own checks and the views,
-# for release 1.0 and then for the element mask ECO on its final database
+# for release 1.0 and then for release 1.2, the patched design laid out again from synthesis
 # The block is one flat level, so this run is the run at every level. Release 1.0's checks and views run beside
-# the ECO's stages, three checks at a time; the ECO's checks and views follow. Each runs even when another
+# release 1.2's flow, three checks at a time; release 1.2's checks and views follow. Each runs even when another
 # fails, and the target fails if any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FINAL_ODB := $(FLOW_DIR)/6_final.odb
 OWN_CHECKS := check-floorplan cell-share reset-sim clock-report gating-depth power-ratio scan-flush rx-latency
 signoff: $(FLOW_DIR)/6_final.gds
 	@status=0; \
-	$(MAKE) --no-print-directory --keep-going --jobs 2 --output-sync=target release-checks eco || status=1; \
-	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target eco-signoff-run eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory --keep-going --jobs 2 --output-sync=target release-checks mask || status=1; \
+	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target mask-signoff-run mask-checks || status=1; \
+	$(MAKE) --no-print-directory mask-views || status=1; \
 	exit $$status
 
 .PHONY: release-checks
