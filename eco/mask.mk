@@ -3,14 +3,14 @@
 # The frozen sources are copied and patched under build/eco/src, which then holds the changed design as if
 # it were a checkout of its own. The flow lays it out from synthesis there, and the own checks run there,
 # through this Makefile, so that no frozen file changes. The scripts are copied, not linked, because they find
-# the design from their own path. The patches apply in the order listed: the element mask and the interface
-# repairs.
+# the design from their own path. The patches apply in the order listed: the element mask, the interface
+# repairs, and the clock tree corrections of release 1.2's layout.
 MASK_DIR := build/eco
 MASK_SRC := $(MASK_DIR)/src
 MASK_FLOW := $(MASK_SRC)/build/flow
-MASK_PATCH_FILES := eco/mask.patch eco/repair.patch
-MASK_COPIED := rtl tb model tests scripts constraints design.json
-MASK_LINKED := flow eco doc signoff
+MASK_PATCH_FILES := eco/mask.patch eco/repair.patch eco/layout.patch
+MASK_COPIED := rtl tb model tests scripts constraints flow design.json
+MASK_LINKED := eco doc signoff
 MASK_MAKE := $(MAKE) --no-print-directory -C $(MASK_SRC) -f $(CURDIR)/Makefile
 MASK_SIGNOFF := signoff run signoff/lugano_cal_mask.toml -j 8
 MASK_KEEP := $(foreach name,7_2_route.odb 6_final.odb 6_final.v 6_final.spef 6_final.def 6_final.gds,-o build/flow/$(name))
