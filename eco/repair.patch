@@ -42,6 +42,31 @@ index ca9011d..5fc95ee 100644
 -set register_fields [get_ports {reg_we reg_addr[*] reg_wdata[*]}]
 -set_max_delay 5000 -ignore_clock_latency -from $register_fields -to [get_clocks clk_core]
 -set_false_path -hold -from $register_fields -to [get_clocks clk_core]
+diff --git a/flow/views_check.py b/flow/views_check.py
+index 0019bf0..6cccedd 100644
+--- a/flow/views_check.py
++++ b/flow/views_check.py
+@@ -27,8 +27,8 @@ PORT_GROUPS = [
+ ]
+ 
+ # Arcs that a model must hold: (group, related clock or None for any, timing types, "every" port or "some")
+-# The register fields are sampled in clk_core under their maximum delay, the upper 16 write data bits reach
+-# no register, and read data bits that every register holds at 0 are tied, so those groups need only some.
++# The register fields are sampled in reg_clk registers when the port launches a request, and read data bits
++# that every register holds at 0 are tied, so that group needs only some.
+ REQUIRED = {
+     "func": [
+         ("tap inputs", "clk_core", {"setup_rising"}, "every"),
+@@ -36,7 +36,8 @@ REQUIRED = {
+         ("tap outputs", "clk_core", {"rising_edge"}, "every"),
+         ("register request", "reg_clk", {"setup_rising"}, "every"),
+         ("register request", "reg_clk", {"hold_rising"}, "every"),
+-        ("register fields", "clk_core", {"setup_rising"}, "some"),
++        ("register fields", "reg_clk", {"setup_rising"}, "every"),
++        ("register fields", "reg_clk", {"hold_rising"}, "every"),
+         ("register acknowledge", "reg_clk", {"rising_edge"}, "every"),
+         ("register read data", "reg_clk", {"rising_edge"}, "some"),
+         ("receive lanes", "rx_clk", {"setup_rising"}, "every"),
 diff --git a/rtl/channelizer.sv b/rtl/channelizer.sv
 index 77da20f..59c6614 100644
 --- a/rtl/channelizer.sv
