@@ -285,7 +285,7 @@ read 0, and writes to them and to read-only registers are ignored.
      - ABORTED
      - A busy run ended early, by ABORT, SLIP or OVERFLOW
 
-Release 1.1 adds the element mask, MASK_LOW and MASK_HIGH. On release 1.0 both addresses read 0 and ignore
+Release 1.2 adds the element mask, MASK_LOW and MASK_HIGH. On release 1.0 both addresses read 0 and ignore
 writes. Set a bit for an element that production test found faulty. The pilot still transmits for it and the
 measurement is unchanged, but the solve leaves it out. Every pair with an excluded element on either side is
 treated as a missing pair, as at the grid's edge, so it is never considered, never checked against FLOOR and never

@@ -354,7 +354,7 @@ For element e and each direction d whose bit is set in e's neighbor mask, with n
 ``b = C(e→n) = bank_d[e * 32 + k]`` and ``a = C(n→e) = bank_opposite(d)[n * 32 + k]``. The 4-bit neighbor mask is
 decoded from the row and column. Bit d is set when the neighbor in direction d exists, so corner elements have two
 pairs, edge elements three and the others four. The words of a missing pair are read at a wrapped address and
-ignored. From release 1.1 the element mask removes more pairs (section Element mask).
+ignored. From release 1.2 the element mask removes more pairs (section Element mask).
 
 Each update considers a set of pairs, which each pass below defines. A considered pair is usable when its a word is
 not zero and ``|a|^2 >= FLOOR * 2^16``, where ``|a|^2`` is the exact integer ``(aI^2 + aQ^2) * 4^E`` of the full
@@ -420,7 +420,7 @@ word per update at every pipeline count.
 Element mask
 ~~~~~~~~~~~~
 
-Release 1.1 adds the element mask, a functional ECO on release 1.0. A faulty element that still transmits strongly
+Release 1.2 adds the element mask to release 1.0. A faulty element that still transmits strongly
 passes FLOOR, so through its pairs it would corrupt its neighbors' estimates, and through propagation and the sweeps
 elements beyond them. MASK_LOW and MASK_HIGH (the interface specification, section Registers) exclude such
 elements, and START copies them into a 64-bit shadow with bit 0 always 0. The run uses only the shadow.

@@ -168,11 +168,29 @@ transmit lanes read -93 ps there, an artifact of that session (clock tree record
      - incremental, 9 buffered nets and 3 clock nets: 312 markers after the first pass, none after the sixth;
        clk_core insertion 346.9 ps; SIGNOFF PASS
      - 297.1 x 170.91 um, 51.8%, 60,106 cells
-
+   * - mask-1
+     - release 1.2 from synthesis to GDS in a new build folder, whole sign-off and own checks
+     - +9.7 (sign-off, SS)
+     - 0
+     - +6.0 (sign-off, FF)
+     - 0
+     - 16,255 markers after the first pass, none after the 18th; SIGNOFF PASS; clk_core insertion 356.9 ps, skew
+       112.3 ps and the tx_clk pin 436.3 ps over their limits
+     - 297.1 x 170.91 um, 51.7%, 59,574 cells
+   * - mask-2
+     - mask-1's build from the clock tree repair stage with ``eco/layout.patch`` to GDS, whole sign-off and own
+       checks, not from a clean checkout
+     - +20.7 (sign-off, SS)
+     - 0
+     - +2.1 (sign-off, FF)
+     - 0
+     - 16,311 markers after the first pass, none after the 17th; SIGNOFF PASS; clk_core insertion 348.5 ps, skew
+       62.8 ps, tx_clk pin 401.7 ps
+     - 297.1 x 170.91 um, 51.8%, 59,754 cells
 The route-2 to route-4 rows read sign-off's own timing of the final database, one corner a session on its
 extraction. ``runs/signoff.csv`` holds the figures of route-4's sign-off, written by ``signoff run --record`` through
-``make signoff SIGNOFF_ARGS=--record``, and those of eco-4's (rows ``lugano_cal_mask``), written by
-``make eco-signoff-run SIGNOFF_ARGS=--record``.
+``make signoff SIGNOFF_ARGS=--record``, and those of mask-2's (rows ``lugano_cal_mask``), written by
+``make mask-signoff-run SIGNOFF_ARGS=--record``.
 
 Records: first synthesis and sizing, placement with scan enable free, placement at one pipeline
 (``placement.rst``); the three clock trees (``clock_tree.rst``); global and detailed routing of route-1
@@ -183,4 +201,5 @@ the flow's hold figures against sign-off's (``hold_correlation.rst``); the closu
 route-3 (``route3.rst``); the signed-off run from a clean checkout, with the worst paths of each mode and corner
 (``route4.rst``); the first run of the element mask ECO (``eco1.rst``); its second, with the new registers on their gate's leaves
 (``eco2.rst``); the slew stage on the second's routed database (``eco3.rst``); the clock rebalance in that stage,
-signed off (``eco4.rst``).
+signed off (``eco4.rst``); release 1.2 laid out from synthesis (``mask1.rst``) and with its clock tree corrections
+(``mask2.rst``).

@@ -28,18 +28,18 @@ lugano_cal_mask,bench_solver_pipes,1
 lugano_cal_mask,bench_update_cycles,8
 lugano_cal_mask,bench_workload_end_ns,248795
 lugano_cal_mask,bench_workload_start_ns,1245
-lugano_cal_mask,cell_area_um2,8320.47
+lugano_cal_mask,cell_area_um2,8311.58
 lugano_cal_mask,core_area_um2,50618.3
 lugano_cal_mask,die_area_um2,50778.7
-lugano_cal_mask,excepted_endpoints,706
-lugano_cal_mask,exceptions,32
-lugano_cal_mask,hold_slack_ns,0.006779
-lugano_cal_mask,max_delays_ns,16
+lugano_cal_mask,excepted_endpoints,622
+lugano_cal_mask,exceptions,28
+lugano_cal_mask,hold_slack_ns,0.0021
+lugano_cal_mask,max_delays_ns,11
 lugano_cal_mask,multicycles,-1
 lugano_cal_mask,period_ns,1
-lugano_cal_mask,power_mw,82.6648
-lugano_cal_mask,setup_slack_ns,0.00993
-lugano_cal_mask,synth_cells,55118
-lugano_cal_mask,timed_endpoints,30502
+lugano_cal_mask,power_mw,82.6191
+lugano_cal_mask,setup_slack_ns,0.020673
+lugano_cal_mask,synth_cells,54714
+lugano_cal_mask,timed_endpoints,30705
 lugano_cal_mask,update_cycles_bound,8
-lugano_cal_mask,wire_length_um,374328
+lugano_cal_mask,wire_length_um,320236

@@ -23,10 +23,10 @@ level, so the `signoff run` on it is the run at every level. Route-3, the clean 
 slew, which the ECO stage now mends; route-2 passed in a working tree at an outline that the limits no longer
 accept.
 
-Release 1.1 adds the element mask as a functional ECO on release 1.0's final database. It is built by `make eco`.
-Its fourth run, eco-4, ended `SIGNOFF PASS lugano_cal_mask` with every own check passing, in a working build; the
-release run of both designs from a clean clone has not been made, so release 1.1 is **not released** (section
-Release 1.1).
+Release 1.2 adds the element mask and six repairs of the interface, laid out again from synthesis on release 1.0's
+outline and pins, and is built by `make mask`. Its run mask-2 ended `SIGNOFF PASS lugano_cal_mask` with every own
+check passing, in a working build; the release run of both designs from a clean clone has not been made, so
+release 1.2 is **not released** (section Release 1.2).
 
 ## Targets and results
 
@@ -123,73 +123,79 @@ The power grid keeps M7 straps, a pair every 14.4 um, under the M8 and M9 mesh, 
 straight to M9 failed the grid check (specification, Power grid). This puts some supply metal on M7, a signal layer,
 also in the register files' own M7 straps.
 
-## Release 1.1: element mask ECO
+## Release 1.2: element mask and interface repairs
 
-Release 1.1 adds the element mask (MASK_LOW and MASK_HIGH, interface specification, section Registers), which keeps
-elements that production test found faulty out of the solve. It is a functional ECO on release 1.0: the frozen RTL,
-bench and scripts stay as they are, so `make` still rebuilds release 1.0's database bit for bit, and the change is
-`eco/mask.patch`, which `make eco-source` applies to a copy of the tree in `build/eco/src/`. The design review of the
-change is rows E1 to E5 of `doc/design_review.rst`. The ECO's stages, in `eco/`, run on release 1.0's final
-database, each restarting from the previous one's saved database:
+Release 1.2 is release 1.0 with two changes of function. The element mask (MASK_LOW and MASK_HIGH, interface
+specification, section Registers) keeps elements that production test found faulty out of the solve. Six repairs
+make the block keep rules of the interface specification that release 1.0 broke:
 
-| Stage | What it does |
-|---|---|
-| `eco-synth` | synthesizes the patched RTL with the frozen synthesis script; this is the ECO's synthesized netlist |
-| `eco/cones.py` | finds the changed registers by comparing netlists of both RTLs before technology mapping, by structure and then by SAT on a miter of what differs, and writes their fan-in cones from the synthesized netlist as a patch |
-| `eco-patch` | copies the cones into release 1.0's final database and removes the gates left driving nothing |
-| `eco-place` | places the new cells with every old cell locked, seeds each new flip-flop among the flip-flops of a leaf of its own clock tree and hangs it on that leaf or on a sister buffer beside the leaf's driver, threads the new flip-flops into the scan chains behind the same clock gate, and repairs the new logic alone |
-| `eco-route` | routes the new and touched nets incrementally and keeps every other wire |
-| `eco-slew` | extracts the routed database, buffers each net within 20 ps of the slew limit beside its driver, removes two clock tree dummy loads and one delay buffer to take out the clock latency that coupling to the ECO's wires added (`eco/rebalance.tcl`), then routes the changed nets incrementally |
-| `eco` | the frozen flow's timing ECO, fill, extraction and GDS stages on the routed ECO database |
+| Rule | Release 1.0 and 1.1 | Release 1.2 |
+|---|---|---|
+| The last word of the measurement is checked (Round trip) | a wrong B on it, or its loss, ended with DONE | SLIP and ABORTED |
+| A one-word shift in the last words is caught (Receive link) | an extra `rx_clk` edge before word 126 or 127 ended with DONE and wrong taps | the word after the measurement is checked as the next N word |
+| A missing A on the response to element 0's header aborts | the settling frame was taken as the header response, 2,016 taps wrong | the first A must come within 104 cycles of element 0's `element_start` |
+| PROGRESS's bin field is 0 after an abort (Registers) | kept 31 after an abort before the solve | 0 |
+| A read in flight at a core reset returns the register (Resets at the ports) | returned 0 when the reset began 19 to 38 ns after the take | the value before or after the reset |
+| A request handed to the core before a register port reset is performed as issued | the core read the pins as the host dropped them, and could perform a START | the port holds the fields from the launch |
 
-`signoff/lugano_cal_mask.toml` includes the same locked limits. Its `[frozen]` table starts from release 1.0's final
-database and keeps ports, pins, pin order, outline and placement, with the 335 cells that the patch removed and the
-three clock tree cells that the rebalance removed under `except`, and its goals bound the cells added, removed,
-moved and resized and the nets rerouted.
+The frozen RTL, bench and scripts stay as they are, so `make` still rebuilds release 1.0's database bit for bit.
+The change is three patches that `make mask-source` applies to a copy of the tree in `build/eco/src/`:
+`eco/mask.patch` (the element mask), `eco/repair.patch` (the repairs, their bench tests, the register port's SDC and
+the control unit tests) and `eco/layout.patch` (clock tree corrections of release 1.2's layout in the copy's flow).
+`make mask` then lays the copy out with the flow from synthesis into `build/eco/src/build/flow/`. The design review
+of the element mask is rows E1 to E5 of `doc/design_review.rst`.
 
-**Release 1.1 is signed off in a working build, not released.** Run eco-4 (`runs/eco4.rst`, commit `d8b9af6`)
-built the ECO in the build folder of release 1.0's release run, carried on from eco-2's and eco-3's stages: `make
-eco` redid the slew stage, now with the clock rebalance, from eco-2's routed database. `make eco-signoff-run` then
-ended
+`signoff/lugano_cal_mask.toml` includes the same locked limits and reads the copy's files. Its `[frozen]` table
+starts from release 1.0's final database and keeps the ports, pins, pin order and outline, so the LEF abstract and
+the link pin table are release 1.0's. The placement and wiring are new.
 
-    SIGNOFF PASS lugano_cal_mask: 30 passed; not applicable: antenna, rebuilt, levels, faults
+**Release 1.2 is signed off in a working build, not released.** Run mask-2 (`runs/mask2.rst`, commit `2d07ee9`
+with the views rule of the next commit) continued run mask-1's build folder on this machine, which had started
+empty: `make mask-signoff-run SIGNOFF_ARGS=--record` ended
 
-with `runs/signoff.csv` holding its figures (rows `lugano_cal_mask`, written by the run before it with `--record`,
-which failed only on the pending row for that record). Every own check passed on its final database (`make
-eco-checks`), and `make eco-views` built all 13 views in 304 s, the LEF byte for byte release 1.0's. No `make
-signoff SIGNOFF_ARGS=--release` of both designs from a fresh clone has been made yet; until one passes, use release
-1.0's views. The ECO added 1,884 cells (1,514 copied logic cells, 176 registers, 16 port buffers and the clock, scan
-enable, repair and slew buffers), removed 338, resized 1 and moved none, and rerouted 3,096 nets.
+    SIGNOFF PASS lugano_cal_mask: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-| Target | Limit | Release 1.0 (route-4) | Release 1.1 (eco-1) | Release 1.1 (eco-2) | Release 1.1 (eco-3) | Release 1.1 (eco-4) |
-|---|---|---|---|---|---|---|
-| `clk_core` insertion, SS | 350 ps | 346.0 ps | 444.8 ps | 360.0 ps | 362.5 ps | 346.9 ps |
-| Slew | 320 ps | 292.9 ps | 351.1 ps, 15 pins over | 335.3 ps, one net over | 297.6 ps | 297.6 ps |
-| `clk_core` skew, SS | 80 ps | 60.6 ps | 158.7 ps | 73.9 ps | 76.4 ps | 64.0 ps |
-| Hold, FF | 0 | 3.3 ps | -28.3 ps | 6.8 ps | 6.8 ps | 6.8 ps |
-| Setup, SS | 0 | 9.9 ps | 7.2 ps | 5.1 ps | 9.0 ps | 9.9 ps |
-| `tx_clk` pin arrival, SS | 420 ps | 410.5 ps | 411.5 ps | 411.5 ps | 411.5 ps | 411.5 ps |
-| Clock slew, TT | 60 ps | 57.8 ps | 58.9 ps | 59.6 ps | 59.7 ps | 59.7 ps |
-| Port skew | 50 ps | 36.3 ps | 49.2 ps | 38.1 ps | 40.8 ps | 36.5 ps |
-| Drop, VDD | 3% | 2.05% | 2.06% | 2.06% | not run | 2.05% |
-| SLVT share | 35% | 11.27% | 11.37% | 11.36% | 11.35% | 11.35% of 60,106 cells |
-| Utilization | 52 +- 2% | 51.41% | 51.78% | 51.79% | 51.79% | 51.79% |
-| Gating depth | 90% | 99.97% | 99.97% | 99.97% | 99.97% | 99.97% |
-| Idle power | 15% | 12.56% | 12.91% | 12.86% (2.06 of 16.05 mW) | 12.86% (2.06 of 16.05 mW) | 12.65% (2.02 of 16.01 mW) |
+with `runs/signoff.csv` holding its figures (rows `lugano_cal_mask`), every own check passed (`make mask-checks`),
+and `make mask-views` built all 13 views, the LEF byte for byte release 1.0's. No `make signoff
+SIGNOFF_ARGS=--release` of both designs from a fresh clone has been made; until one passes, use release 1.0.
 
-The eco-4 figures come from its `signoff run` (slew, hold, setup, clock slew, port skew, drop) and `make
-eco-checks` (the rest). The margins on insertion (3.1 ps) and clock slew at TT (0.3 ps, at a solver flip-flop on
-the same leaf as release 1.0's 57.8 ps) are thinner than release 1.0's (4.0 and 2.2 ps).
+| Target | Limit | Release 1.0 (route-4) | Release 1.2, mask-1 | Release 1.2, mask-2 |
+|---|---|---|---|---|
+| `clk_core` insertion, SS | 350 ps | 346.0 ps | 356.9 ps | 348.5 ps |
+| `clk_core` skew, SS / FF | 80 ps | 60.6 / 51.7 ps | 112.3 / 87.7 ps | 62.8 / 54.9 ps |
+| `tx_clk` pin arrival, SS | 420 ps | 410.5 ps | 436.3 ps | 401.7 ps |
+| Setup, SS | 0 | 9.9 ps | 9.7 ps | 20.7 ps |
+| Hold, FF | 0 | 3.3 ps | 6.0 ps | 2.1 ps |
+| Slew | 320 ps | 292.9 ps | 260.9 ps | 291.6 ps |
+| Clock slew, TT | 60 ps | 57.8 ps | 34.4 ps | 38.5 ps |
+| Port skew | 50 ps | 36.3 ps | 37.6 ps | 37.5 ps |
+| Drop, VDD / VSS | 3% | 2.05 / 1.29% | 1.95 / 1.69% | 1.95 / 1.68% |
+| Transmit pin skew | 40 ps | 25.2 ps | 29.1 ps | 28.0 ps |
+| Receive lane skew | 30 ps | 2.3 ps | 1.7 ps | 1.7 ps |
+| Receive latency | at most 7 cycles | 5.99 to 7.00 | 5.99 to 7.00 | 5.99 to 7.00 |
+| SLVT share | 35% | 11.27% | 11.61% | 11.58% of 59,754 cells |
+| Utilization | 52 +- 2% | 51.41% | 51.74% | 51.77% |
+| Gating depth | 90% | 99.97% | 99.97% | 99.97% |
+| Idle power | 15% | 12.56% | 13.84%, read while mask-2 rewrote the extraction | 13.76% (2.20 of 15.97 mW) |
+| Coverage, lines / branches | 90% | 99.2 / 96.7% | 99.4 / 97.5% | 99.4 / 97.5% |
+| Mutants, all / control | 85 / 70% | 96.7 / 95.0% | 96.7 / 100% | 96.7 / 100% |
 
-How the runs got there. Eco-1 (`runs/eco1.rst`) placed the new registers by their data, away from their gate's
-leaves; eco-2 (`runs/eco2.rst`) seeded them on those leaves and left one net over the slew limit; eco-3
-(`runs/eco3.rst`) added the slew stage, which mended it, and ran part of sign-off. On eco-2 and eco-3 insertion
-stayed over the limit: the ECO's new wires run beside old clock nets, and their coupling, about 100 fF over 971
-clock nets, made most sinks 4 ps later and the sequencer's register gate 25 ps later, while the solver's pipeline
-tree, release 1.0's latest branch, went from 346.0 to 357.4 ps. Eco-4's `eco/rebalance.tcl` takes that latency out
-where clock tree synthesis had added it to balance those branches: it removes the dummy loads `clkload2` and
-`clkload3` and the delay buffer `delaybuf_22_clk_core`, chosen from sessions on eco-3's extraction that are
-recorded in `runs/eco4.rst`.
+The mask-2 figures come from its `signoff run` (setup, hold, slew, clock slew, port skew, drop, coverage,
+mutants) and `make mask-checks` (the rest). Insertion (1.5 ps to spare) and hold at FF (2.1 ps) are thinner than
+on release 1.0.
+
+How the runs got there. Mask-1 (`runs/mask1.rst`) laid the patched design out with release 1.0's flow unchanged. It
+passed sign-off but missed three own clock targets, because the clock tree script's corrections were set on
+release 1.0's tree: a dummy load on the solver gate's driver made the solver tree late, the builder clocked three
+macros 80 ps before the median register, and the transmit branch was late. Mask-2 (`runs/mask2.rst`) adds
+`eco/layout.patch`, which takes the dummy loads off the drivers of the two large gates, delays the three macro
+clocks by one or two buffers and drives the transmit gate from the net ahead of its leaf buffer; its figures came
+within 1 ps of what the placement estimate predicted.
+
+Release 1.1 was the element mask alone, made as an ECO on release 1.0's final database (runs eco-1 to eco-4,
+`runs/eco4.rst`). Its stages (`eco/cones.py`, `eco/generic.tcl`, `eco/patch.tcl`, `eco/place.tcl`,
+`eco/route.tcl`, `eco/slew.tcl`, `eco/rebalance.tcl`) stay in `eco/` but are no longer part of the build; they run at
+commit `65eac65` (`make eco` there). Release 1.1 was never released, and it lacks the six repairs.
 
 ## RTL freeze
 
@@ -217,13 +223,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs two halves side by side. The first runs `signoff run signoff/lugano_cal.toml --only
-lock,design,bench,coverage,mutants`, then patches a copy of the tree with the element mask ECO (`make eco-source`)
-and runs `signoff run signoff/lugano_cal_mask.toml --only design,bench,coverage,mutants` and the four-state reset
-simulation on the patched copy. The second runs the four-state reset simulation, the flow through global placement
+lock,design,bench,coverage,mutants`, then patches a copy of the tree into release 1.2 (`make mask-source`) and runs
+`signoff run signoff/lugano_cal_mask.toml --only design,bench,coverage,mutants`, the four-state reset simulation
+and the unit tests on the patched copy. The second runs the four-state reset simulation, the flow through global placement
 (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and `make check-floorplan`, which holds the placed
 design and the flow's settings to the floorplan and scan targets, and `make cell-share`, which holds the placed
-design to the SLVT share and the utilization. On a clean clone of `a0f832a` with an empty HOME it took 14 minutes.
+design to the SLVT share and the utilization. On a clean clone of `2d07ee9` with an empty HOME it took 9 minutes.
 
 The full run is:
 
@@ -232,11 +238,12 @@ The full run is:
 It builds every result from the committed files to GDS (`build/flow/6_final.odb` and `6_final.gds`), runs the whole
 `signoff run signoff/lugano_cal.toml` into `build/signoff/full/`, and runs the project's own checks on the final
 database and netlist, three at a time, each even when another fails, and then builds the views. Beside those checks
-it builds the element mask ECO on release 1.0's final database (`make eco`, below), and then runs `signoff run
-signoff/lugano_cal_mask.toml` into `build/signoff/mask/`, the same own checks on the ECO's final database, and the
-ECO's views into `build/eco/src/build/views/`. It fails if `signoff`, any own check or the views do, for either
+it lays out release 1.2 from synthesis in the patched copy (`make mask`, below), and then runs `signoff run
+signoff/lugano_cal_mask.toml` into `build/signoff/mask/`, the same own checks on release 1.2's final database, and
+its views into `build/eco/src/build/views/`. It fails if `signoff`, any own check or the views do, for either
 design. Route-4 took 2 h 50 min on 8 threads from a clean checkout: 2 h 08 min from
 synthesis to GDS, 1 h 33 min of it in detailed routing, 38 minutes of sign-off and own checks, and 5 minutes of views.
+Release 1.2's flow took 77 minutes in run mask-1. No `make signoff` of both designs has been run with release 1.2 yet.
 
 Other targets:
 
@@ -257,8 +264,8 @@ Other targets:
 | `make rx-latency` | receive latency from the pins to the channelizer over 16 `rx_clk` phases and with jitter (about 6 minutes) |
 | `make views` | every hand-off view from the final database into `build/views/` (see `doc/integration.rst`); `make signoff` builds them too |
 | `make pin-tables RUN=name` | regenerates the link pin order and scan chain tables of `doc/integration.rst` from the final database |
-| `make eco` | the element mask ECO from release 1.0's final database to the ECO's GDS in `build/eco/src/build/flow/`; `eco-source`, `eco-synth`, `eco-patch`, `eco-place`, `eco-route` and `eco-slew` stop after a stage; `make eco-pin-tables RUN=<run>` writes the integration notes' Release 1.1 pin and scan tables |
-| `make eco-signoff-run`, `eco-checks`, `eco-views` | the ECO's `signoff run`, own checks and views |
+| `make mask` | release 1.2 from its synthesis to its GDS in `build/eco/src/build/flow/`; `mask-source` patches the copy and `mask-synth` stops after synthesis; `make mask-pin-tables RUN=<run>` writes the integration notes' Release 1.2 pin and scan tables |
+| `make mask-signoff-run`, `mask-checks`, `mask-views` | release 1.2's `signoff run`, own checks and views |
 
 `build/` may be a link to a folder elsewhere; everything in it is rebuilt from committed files.
 
@@ -267,5 +274,6 @@ Other targets:
 - `doc/specification.rst`: the specification, with floorplan, clocking and the arithmetic of every unit.
 - `doc/interface.rst`: every port and register, the link formats and handshakes, and where requests meet.
 - `doc/design_review.rst`: the review table with the test or run that covers each fault.
-- `eco/`: the element mask ECO, its patch for the frozen tree, its design description and its stages.
+- `eco/`: release 1.2's patches for the frozen tree and its design description, and release 1.1's ECO stages, which
+  are no longer built.
 - `runs/`: the runs table and a record of each run that decided something.
