@@ -149,8 +149,8 @@ of the element mask is rows E1 to E5 of `doc/design_review.rst`.
 starts from release 1.0's final database and keeps the ports, pins, pin order and outline, so the LEF abstract and
 the link pin table are release 1.0's. The placement and wiring are new.
 
-**Release 1.2 is signed off in a working build, not released.** Run mask-2 (`runs/mask2.rst`, commit `2d07ee9`
-with the views rule of the next commit) continued run mask-1's build folder on this machine, which had started
+**Release 1.2 is signed off in a working build, not released.** Run mask-2 (`runs/mask2.rst`, commit `2d07ee9`,
+with the views rule of `99a9490`) continued run mask-1's build folder on this machine, which had started
 empty: `make mask-signoff-run SIGNOFF_ARGS=--record` ended
 
     SIGNOFF PASS lugano_cal_mask: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -229,7 +229,7 @@ and the unit tests on the patched copy. The second runs the four-state reset sim
 (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and `make check-floorplan`, which holds the placed
 design and the flow's settings to the floorplan and scan targets, and `make cell-share`, which holds the placed
-design to the SLVT share and the utilization. On a clean clone of `2d07ee9` with an empty HOME it took 9 minutes.
+design to the SLVT share and the utilization. On a clean clone of `9ce0d48` with an empty HOME it took 8 minutes.
 
 The full run is:
 
