@@ -512,7 +512,8 @@ word:
 
 I and Q are two's complement and must stay within plus or minus 2047. The die sends a word every ``rx_clk`` cycle,
 also outside a run. A single lost or extra ``rx_clk`` edge does not unlock the link but shifts the words by one.
-During the measurement (section Round trip) the frame bits catch this and the run aborts with SLIP and ABORTED.
+From the response to element 0's header on (section Round trip) the frame bits catch this and the run aborts with
+SLIP and ABORTED. A shift before that response delays every word of the run alike, and the run goes on.
 Outside a run the link
 keeps the shifted latency until it acquires again. A second lost edge before then, or an ``rx_clk`` stopped for two
 cycles or more, is a slip.
@@ -568,7 +569,8 @@ sample. R lies between 5 and 96 and stays fixed through a run. Frames that reach
 element e's header carry element e - 1. The die returns DWELL + 2 frames for each element, 64 times in a run.
 
 The measurement begins when the run's pilot starts, once LINK_LOCKED has risen, and ends with the last word of
-element 63's last frame. During the measurement a change of the link latency aborts the run with SLIP and ABORTED.
+element 63's last frame. During the measurement a change of the link latency by more than one word aborts the run
+with SLIP and ABORTED.
 From the response to element 0's header on, the block also checks the frame bits of every word, and of the word
 after the last one, which must be the next frame's N word with A and B set. The response to element 0's header must
 arrive within the largest R, 96 cycles. A first A that comes later, or none, and a missing, extra or misplaced A or

@@ -203,7 +203,8 @@ as locked. The two clocks share a reference, so the distance cannot drift. The r
 write pointer with its own in every cycle. A change of more than one entry from the acquired distance is a slip:
 ``slip`` pulses for one cycle, the link drops lock and acquires again. A single lost or extra ``rx_clk`` edge moves
 the distance by one entry, inside this tolerance, so the link stays locked and its latency changes by one cycle.
-During the measurement the channelizer's marker check catches such a shift (section Frame alignment and checks).
+From the response to element 0's header on, the channelizer's marker check catches such a shift (section Frame
+alignment and checks).
 
 The word register that hands each word to the channelizer sits behind its own clk_core gate, which the run enable
 opens, so between runs it holds its last word.
@@ -519,8 +520,8 @@ U is the update u(e) of section Update in Q14 (1.0 is 16384). The passes use it 
 
 The model's own checks give the accuracy. On consistent data from random gains (plus or minus 3 dB per element,
 full-scale bank words) at SWEEPS 0 the taps lie within 6.5 LSB per unit of tap magnitude of ``16384 x(e) / x(0)``
-on each of 10,000 data sets, seeds 1 to 10,000 of the solver unit test's generator, and within 3.3 LSB on half of
-them (``tests/unit/solver/accuracy.py``).
+on each of 10,000 data sets, seeds 1 to 10,000 of the solver unit test's generator, with a median of 3.32 LSB
+(``tests/unit/solver/accuracy.py``).
 With 2% noise the rms tap error falls with every sweep, from 0.173 at SWEEPS 0 to 0.154 at SWEEPS 6.
 
 Throughput
